@@ -29,10 +29,13 @@
   "bench": {
     "top": "edgero_pme_tb",
     "files": ["models/fakeram_256x128.v", "models/fakeram7_64x256.v", "models/fakeregfile_128x64.v", "model/pme_ref.sv", "tb/edgero_pme_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=tierswap", "+test=chain", "+test=hotdest", "+test=collide",
+                 "+test=collide +seed=2", "+test=stress +seed=1", "+test=stress +seed=2", "+test=regs",
+                 "+test=latency", "+test=resets +verilator+rand+reset+2", "+test=resets +part=sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pme_ref.sv",

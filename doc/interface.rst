@@ -200,12 +200,15 @@ Port                       Dir    Width    Function
 ``ahb_hresp``              out    1        1 for ERROR
 =========================  =====  =======  ====================================================
 
-Every access that is accepted completes with zero wait states. An access is
+Outside reset, every access that is accepted completes with zero wait states. An access is
 answered with the two-cycle ERROR response when its size is not a word, its
 address is not word aligned, or its address is not in the register map. Such
 an access changes no register. A write to a read-only field is ignored and
 answered OKAY. ``ahb_hreadyout`` is high while ``fab_rst_n`` is low and no
-access is taken then.
+access is taken then. The register block leaves reset two ``fab_clk`` edges
+after ``fab_rst_n`` rises. An access whose address phase falls in that time
+is held with wait states and performed once the reset has ended, so software
+may access the block from the first cycle after ``fab_rst_n`` rises.
 
 4. Registers
 ============
@@ -235,6 +238,9 @@ Offset  Name             Access  Reset      Fields
 The read-write registers are settings. A read of a setting returns the value
 last written over AHB, or its reset value. ``CONSUMER``, ``COMMITTED``,
 ``LOST``, ``BUSY`` and ``RUNNING`` are copies of engine state (section 4.4).
+Their reset values hold after power-up; ``fab_rst_n`` alone leaves them at the
+engine's values. ``STATUS`` reads 0x2 after power-up, because the engine
+reset is seen together with the register reset.
 
 4.2 Ring
 --------
@@ -267,8 +273,12 @@ enable.
 --------------------------------
 
 Settings are held in the register block and forwarded to the engine one at a
-time, each written setting once, in order of increasing offset, the latest
-value of each. ``STATUS.FORWARD_PENDING`` is 1 while a written setting has
+time, each written setting once, the latest value of each. Pending settings
+are forwarded in the order ``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_SIZE``,
+``PRODUCER``, ``START`` and ``CTRL`` last, so that an enable written after
+the ring settings never overtakes them. A disable and an enable that are both
+written before ``CTRL`` is forwarded reach the engine as the enable alone, so
+software waits for ``FORWARD_PENDING`` to clear between them. ``STATUS.FORWARD_PENDING`` is 1 while a written setting has
 not yet been taken by the engine. With nothing else pending, a write takes
 effect in the engine within 16 ``fab_clk`` cycles. AHB accesses never wait
 on the engine.
@@ -338,7 +348,7 @@ Beats of several lines interleaved              Every beat is accepted in the cy
 An AHB write and a status read in one cycle     The read returns the copy held before the cycle.
 An AHB write to a setting being forwarded       The new value is forwarded after the current one.
 Two AHB writes to one setting before forwarding Only the latest value is forwarded.
-Writes to several settings                      Forwarded in order of increasing offset, one at a time.
+Writes to several settings                      Forwarded one at a time, ``CTRL`` last (4.4).
 ==============================================  ==============================================================
 
 5.3 Throughput

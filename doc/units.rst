@@ -175,9 +175,14 @@ Signal                       Width    From       Meaning
 
 The read side discards entries one per cycle while it sees ``cxl_reset`` or
 ``eng_reset_in_cxl``, except a record already presented while only
-``eng_reset_in_cxl`` is seen, which completes its handshake first. Both
-pointers are cleared only while their side sees both resets at once, so a
-pointer never jumps while the other side is running.
+``eng_reset_in_cxl`` is seen, which completes its handshake first. The
+write pointer is cleared only after its side has seen both resets for 7
+``eng_clk`` cycles. The read pointer follows the synchronized write pointer
+while its side sees both resets and for 7 ``cxl_clk`` cycles after, and the
+lost count is cleared with it. A pointer therefore never jumps while the
+other side is running, even when the two resets overlap only briefly. The
+7-cycle margins cover a synchronizer delay of up to 3 cycles on either side.
+A record withdrawn by ``cxl_reset`` counts as lost.
 
 4. Region busy terms
 ====================

@@ -1,0 +1,383 @@
+.. ==========================================================================
+.. design.rst   Edgero-PME design specification
+.. ==========================================================================
+
+===================================
+Edgero-PME design specification
+===================================
+
+1. Design
+=========
+
+Edgero-PME is the page-move engine of a CXL tiered memory expander. It moves
+4 KB pages between the fast and capacity tiers of the device memory on
+behalf of host software, which hands it batches of descriptors in a ring.
+Each page is copied as 64 line reads and 64 line writes of 64 bytes and
+reported to the CXL controller once every write has been acknowledged. What
+is seen at the ports and registers is given in the interface specification
+(``doc/interface.rst``), and the signals between units in
+``doc/units.rst``.
+
+The block is one flat level, ``edgero_pme``, on ASAP7 at 1.125 GHz. Its main
+figures are listed in the following table.
+
+=====================================  =============================================
+Item                                   Value
+=====================================  =============================================
+Engine clock (``eng_clk``)             889 ps, sign-off at SS 0.63 V 100 C with OCV
+Commit channel clock (``cxl_clk``)     1000 ps, asynchronous
+Register clock (``fab_clk``)           2500 ps, asynchronous
+Scan clock (``scan_clk``)              10 ns, on all three clock ports in shift mode
+Throughput target                      131 ``eng_clk`` cycles a page (36 GB/s)
+Descriptor store                       256 descriptors
+Window                                 ``WINDOW_ENTRIES`` active pages (section 2.3)
+Staging store                          128 lines of 64 bytes
+Commit queue                           8 records
+Memories                               seven kit SRAM macros (section 3)
+Scan chains                            16 on ``eng_clk``, 1 on ``cxl_clk``, 1 on ``fab_clk``
+=====================================  =============================================
+
+2. Units and pipeline
+=====================
+
+2.1 Data flow
+-------------
+
+Descriptors flow from the memory read port into the descriptor store, one at
+a time into the reorder window, and out as line reads. Read data lands in the
+staging store and drains to the write port. Write acknowledgements fill the
+completion scoreboard, and finished pages leave through the commit queue into
+the ``cxl_clk`` domain. The units are placed along the strip from west to
+east in the same order (section 5).
+
+==================  ============  =================================================================
+Unit                Region        Function
+==================  ============  =================================================================
+``pme_regs``        fab_clk       AHB-Lite slave, settings, forwarding to the engine, status copy
+``pme_fetch``       fetch         descriptor line reads, landing buffer, descriptor store, candidate
+``pme_window``      window        hazard check, admission, line read issue, read credits
+``pme_stage``       staging       read return pipeline, slot allocation, drain, write port
+``pme_complete``    completion    scoreboard, scanner, commit metadata, commit queue write side
+``pme_commit_cdc``  cxl_clk       commit queue read side and commit channel
+==================  ============  =================================================================
+
+2.2 Fetch
+---------
+
+Fetch reads descriptors in whole 64-byte lines of four. A line read is
+wanted while the engine runs, the producer index is ahead of the fetch
+index, one of two landing lines is free and the store has room for the line.
+The read takes only the pending descriptors of the line that have not yet
+been taken, and the fetch index moves past them when the window grants the
+read. Descriptor reads use the memory read port and its credits, with
+priority over line reads. Return beats land in a two-line buffer and are
+written two descriptors a beat into the descriptor store, whose slot is the
+ring index modulo 256. The store presents the descriptor at its head, in
+ring order, through a register as the candidate for admission. A start or
+restart waits until the store and the landing buffer are empty and no
+descriptor read is outstanding, then loads the fetch and head indices from
+``START``.
+
+2.3 Window
+----------
+
+The window holds ``WINDOW_ENTRIES`` pages. Each entry keeps its source and
+destination page, a wait mask with one bit for every other entry, a count of
+lines issued, and its age relative to every other entry.
+
+A candidate is compared in one cycle on its source and destination page
+against the source and destination page of every valid entry, active or
+waiting. The four 40-bit comparisons of each entry and the OR over entries
+form the block bit within the cycle, so the next candidate sees a page
+admitted in the cycle before without a bypass. A candidate that matches no
+entry is admitted as active. One that matches is admitted as waiting, with
+the mask of the entries it matched, and issues no line until every bit of
+the mask has cleared. A page that depends on a waiting page therefore waits
+behind it, and an independent page passes both. An entry retires when its
+page's commit record enters the commit queue, and its bit is cleared in every
+wait mask in that cycle. An entry that retires in the cycle of a comparison
+does not count as a match, and it is free for admission from the next cycle.
+Admission stops only when the window is full or completion is not running.
+
+The window issues at most one line read a cycle, from the oldest active entry
+that has lines left, whose source bank queue holds a read credit and whose
+destination bank queue holds fewer than 16 staging slots, while staging
+offers a free slot. The pick is registered, and the address multiplexer
+feeds the read request port register in the next cycle. About 16 pages must
+be active at full rate, because each bank queue gives an eighth of the
+channel and every line of a page uses one queue.
+
+The destination limit keeps a few busy destination queues from filling the
+staging store. With eight active destination queues at full rate each holds
+16 slots, so the limit costs nothing in the balanced case, and 96 slots stay
+free for other destinations when two queues stall.
+
+2.4 Staging
+-----------
+
+The staging store holds 128 line slots of two 256-bit beats in four
+single-port 64 x 256 banks. Slot ``k`` lives in bank ``k mod 4``, rows
+``2(k div 4)`` and ``2(k div 4) + 1``. A return beat is never stalled, so its
+bank write has priority. Return data passes three register stages (pin,
+channel and bank input) before the bank write. The pin register is on an
+ungated clock tap, and descriptor beats leave it for fetch.
+
+The drain pick is registered and sees the bank of every beat in the three
+return stages, so it knows every bank write until after both beats of the
+line that it starts. It starts a line only in a bank that is free for both
+read cycles and only when the line's destination queue holds a write credit.
+Slot allocation rotates over the banks, so ready lines stand in more than
+one bank in steady state. The destination page of a line is read from the
+window entry at drain time, so a slot keeps only its entry, line and
+destination queue.
+
+2.5 Completion
+--------------
+
+Completion keeps, for each window entry, the batch number, commit tag and
+ring index written at admission, a flag that the entry's scoreboard row is
+still stale, an admitted bit and a done bit. A write acknowledgement carries
+the window entry and line in its tag. The scoreboard is split over two
+128 x 64 two-port SRAMs by bit 0 of the entry, with the row given by the
+remaining bits.
+
+The first acknowledgement of a page writes the whole row with an all-ones
+mask and one-hot data and clears the stale flag, so admission never needs
+the write port and no sweep is needed after reset. Later acknowledgements set
+their bit by a masked write. The scanner reads the row back in the next cycle
+and pushes a commit record when all 64 bits are set. When two consecutive
+acknowledgements hit one row, the earlier read-back is dropped and the later
+one judges the row, so a read and a write never address one row in one cycle.
+The project's model of the two-port SRAM returns unknown data for such a
+read. Finished pages that find the commit queue full wait in the done vector.
+
+2.6 Commit queue and channel
+----------------------------
+
+The commit queue holds eight 64-bit records. Its storage and Gray write
+pointer are written in ``eng_clk``, and its Gray read pointer, output
+register and commit channel run in ``cxl_clk``. The read side loads the
+output register from the record at its read pointer once the synchronized
+write pointer shows it, so the record is held stable for at least two
+``cxl_clk`` edges before it is read.
+
+The commit latency budget is four engine cycles (acknowledgement register,
+masked write, read-back and detection, queue write with the Gray pointer) and
+four link cycles (two synchronizer stages, empty detection and output
+register, and one cycle of phase uncertainty), against the six and five that
+the interface specification allows.
+
+2.7 Registers
+-------------
+
+The register block never waits on the engine. Each setting is held in
+``fab_clk`` with a pending bit and forwarded to an engine-side copy one at a
+time by a four-phase handshake whose reset level is idle, with held data.
+Engine status is copied back by a second four-phase handshake that refreshes
+continuously. One handshake round trip takes at most 11 ``fab_clk`` cycles,
+so a write reaches the engine within 7 and a status read is at most 16
+cycles old, against the 16 and 32 that the interface specification states.
+
+3. Memories
+===========
+
+Seven kit macros are used, each behind a wrapper module, with behavioral
+models of the project's own in ``models/``, because the kit's models are
+missing or have other ports. Their placement is given in section 5.
+
+=================  ======================  ==============  ======  =====================
+Instance           Macro                   Size (um)       Count   Wrapper
+=================  ======================  ==============  ======  =====================
+descriptor store   ``fakeram_256x128``     16.72 x 84.00   1       ``pme_sram_desc``
+staging banks      ``fakeram7_64x256``     33.25 x 46.80   4       ``pme_sram_stage``
+scoreboard         ``fakeregfile_128x64``  8.36 x 33.60    2       ``pme_sram_score``
+=================  ======================  ==============  ======  =====================
+
+The macros' Liberty files are typical-only, so every figure that depends on
+them is an estimate and carries the sign-off's 10% typical-view derate.
+Their clock-to-output is 218 ps and their setup 50 ps, so every SRAM output
+is registered before heavy logic. The single-port macros are read and
+written in separate cycles by their units, and the models return the
+previous output on a write cycle.
+
+4. Clocks, resets and crossings
+===============================
+
+4.1 Clocks and modes
+--------------------
+
+The three functional clocks are asynchronous to each other and enter as
+ports. Setup uncertainty is 27 ps and hold uncertainty 10 ps on every clock.
+In shift mode the expander's clock generator drives ``scan_clk`` onto all
+three clock ports, so the block has no clock multiplexer in any tree, and
+``scan_en`` holds every clock gate open. Scan chains never cross a clock
+domain.
+
+4.2 Resets
+----------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-stage synchronizer in ``pme_reset_sync``. Every other
+register uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Every regional clock gate is held open while the
+synchronized engine reset is active, so each gated register sees reset edges.
+
+A raw reset that reaches another domain enters it through a plain two-stage
+synchronizer, so both its assertion and its release are synchronous there.
+This keeps a foreign reset from clearing some bits of a running register and
+not others. The four such signals are ``fab_reset_in_eng``,
+``eng_reset_in_fab``, ``cxl_reset_in_eng`` and ``eng_reset_in_cxl``.
+
+What each reset alone does, and the minimum length of 20 ns, are given in the
+interface specification, section 6. The length is derived as follows, for
+the slowest case, an engine reset that must be seen in ``fab_clk``.
+
+===========================================  ==========  ===========
+Step                                          Cycles      Time (ns)
+===========================================  ==========  ===========
+release synchronizer in its own domain        2 eng        1.8
+gate enable register and ICG latch            1 eng        0.9
+two gated edges                               2 eng        1.8
+foreign synchronizer into ``fab_clk``         3 fab        7.5
+clear of the register handshake               1 fab        2.5
+margin for the first edge after assertion     1 fab        2.5
+total                                                      17.0
+===========================================  ==========  ===========
+
+The specification rounds this up to 20 ns for every reset.
+
+4.3 Crossings
+-------------
+
+Crossings use three schemes. Register writes and status reads cross between
+``fab_clk`` and ``eng_clk`` by a four-phase request and acknowledge with held
+data, both ends cleared by a reset of either side. Commits cross from
+``eng_clk`` to ``cxl_clk`` by the eight-entry queue with Gray pointers. The
+lost-commit count crosses from ``cxl_clk`` to ``fab_clk`` as a Gray code.
+Every crossing and every reset input is bounded by ``set_max_delay
+-ignore_clock_latency`` of at most 889 ps, with the hold check removed. No
+clock group is declared.
+
+A one-sided reset empties the commit queue by discarding records on the read
+side, one a cycle, so each pointer still moves one Gray step at a time. The
+pointers are cleared only while both sides see a reset, when neither side
+reads the other's pointer.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is a 5:1 rectangle at 54% starting utilization, where starting
+utilization is the synthesized cell area plus the macro area over the core
+area. The macros take 8,191 um2. The neighbors to the north (the CXL
+controller) and to the south (the memory fabric) fix the strip's
+orientation, so the memory ports lie on the south edge, the commit channel on
+the north edge and AHB-Lite on the west end.
+
+5.2 Regions and macros
+----------------------
+
+The regions are laid out along the strip in data-flow order, from west to
+east: registers, fetch and completion; window; staging. The descriptor store
+is taller than the strip, so it is rotated a quarter turn and lies along the
+south edge at the west end with its pins facing north. The staging banks
+stand upright and flush with the south edge in two mirrored pairs whose pin
+edges face a shared channel of about 20 um. The scoreboard SRAMs stand
+upright in the north half of the west region with their pin edges facing a
+shared channel. Every macro keeps a halo of 2 um, and every row segment
+beside a macro is at least 14 um long or absent, so that it gets taps.
+
+No macro lies within 10 um of the middle of the south edge, where the
+``eng_clk`` pin and the root buffer stand. The 523 read-return and
+write-data pins are spread along the south edge under the staging row. Their
+first register stands in the channels or in the band above the banks,
+reached over the banks on M5 to M7, because the SRAM obstruction covers M1
+to M4 only. The channels carry a partial placement density limit, not a full
+blockage, so they take their registers and each SRAM input's hold buffers.
+
+6. Clocking
+===========
+
+6.1 Trunk
+---------
+
+The ``eng_clk`` trunk is built by script before clock tree synthesis. A root
+buffer stands beside the pin in the middle of the south edge. The west arm
+runs at mid-height through the window into the west region, and the east arm
+climbs into the band above the banks. Both use M6 and M7 with a double-width,
+double-spacing rule, SLVT buffers and repeaters about every 60 um. Each
+regional clock gate stands at a trunk tap near its region's centroid, beside
+an ungated tap for that region's always-on registers. Shorter arms are
+padded so that every tap's arrival is within 15 ps of the others at both
+corners. Clock tree synthesis builds each region's tree below its taps only.
+Every memory-port register hangs in a leaf group of its own, padded to one
+common arrival within 20 ps at both corners, because sign-off holds port
+registers to within 44 ps of their mean (5% of 889 ps).
+
+Insertion is the latest arrival, with the late derate, from the ``eng_clk``
+port with its SDC driver to every flop and SRAM clock pin on the extracted
+layout. Its budget at the slow corner is given in the following table.
+
+=====================================  ===========
+Stage                                   Budget (ps)
+=====================================  ===========
+driver and pin to root buffer            35
+trunk to the farthest tap               130
+regional clock gate                      45
+regional tree, three levels             120
+margin                                   20
+total                                   350
+=====================================  ===========
+
+Skew is held to 80 ps by tap balance within 15 ps and regional trees within
+50 ps.
+
+6.2 Regional gates
+------------------
+
+Each of the four regions (fetch, window, staging, completion) has one clock
+gate, ``pme_clock_gate``, an SLVT ICG cell behind a wrapper. Its enable is a
+register on the region's ungated tap, placed beside the gate. The register
+is launched late and captured early, so it has about 700 ps at the slow
+corner. The enable is the region's busy state ORed with the synchronized
+engine reset and with a wake request from the unit upstream. A region's busy
+state covers every transfer outstanding toward it, as ``doc/units.rst``
+section 4 lists. Completion in particular stays on while any admitted page
+has not retired, so pages that finish while ``cxl_rst_n`` holds the commit
+queue closed are sent when it ends. A producer sees a gated consumer's
+``running`` low for the one wake-up cycle and holds its transfer.
+
+Registers outside the four gates are the enable registers, the synchronizers
+and reset synchronizers, the register forwarding and status handshakes, the
+engine-side settings, the commit queue pointers and the port registers of
+the read return, credit and acknowledgement channels, which have no ready.
+
+7. Power and timing plan
+========================
+
+Power is carried on M8 and M9, with M1 rails, M2 followpins and sparse M5
+to M7 straps joining them. Signals route on M1 to M7. The SRAM powers for
+the drop analysis are 5 mW for the descriptor store, 4 mW for each bank and
+2 mW for each scoreboard SRAM, and the drop limit is 3% of the supply on
+each rail.
+
+Synthesis maps to RVT and LVT. Repair may use SLVT, which is held to 32% of
+cells. Scan replacement and stitching are done by the project's own
+scripts. The hazard check, the issue pick, the drain pick and every macro
+output path are each designed to close in one cycle at the slow corner with
+scan flops, clock gates, 5% OCV and uncertainty in.
+
+8. Verification
+===============
+
+The ordering rules (hazard hold, admission, credits, staging and
+out-of-order commit) are model-checked in two small Murphi models
+(``make model``). The top-level testbench is written from the interface
+specification by an author other than the RTL's, and checks the final
+memory image and the set of commits against the reference model in
+``model/``. Its sustained workload prints ``FIGURE page_cycles N``, the mean
+engine cycles per committed page in steady state, on a batch of independent
+pages spread over exactly eight bank queues, with the fabric model of the
+interface specification, section 5.3.

@@ -1,0 +1,210 @@
+.. ==========================================================================
+.. design_review.rst   Findings against the plan and their cover
+.. ==========================================================================
+
+=============================
+Edgero-PME design review
+=============================
+
+1. Scope
+========
+
+The plan was read against the requirements before the RTL was written. Each
+finding below is a fault that was shown with a concrete case, and each row
+names the fix and the bench run, model or flow run that covers it. The first
+twelve rows (R1 to R12) come from the first reading of the plan, the rows
+marked S from a second reading of the plan and the requirements. Bench runs
+are named by their plusargs (``test=NAME``), Murphi models by their file
+under ``murphi/``, and flow runs by their record under ``runs/``.
+
+2. Findings
+===========
+
+The findings are listed in the following table. Severity is high where the
+case loses or duplicates data, hangs the engine or misses a sign-off bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 30 25 8 20
+
+   * - Row
+     - Finding
+     - Failing case
+     - Fix
+     - Severity
+     - Covered by
+   * - R1
+     - A page that matches a page in flight blocks admission of every later
+       page.
+     - In a tier-swap batch, each move into a fast page matches the move out
+       of it. Admission stops at the first match, so only two pages are
+       active and the batch runs at 230 to 600 cycles a page.
+     - A matching page is admitted as waiting, with a mask of the entries it
+       matched. Later pages compare against waiting entries too, so a page
+       that depends on a waiting page waits behind it and an independent
+       page passes both.
+     - high
+     - ``test=tierswap``, ``test=chain``, ``murphi/window.m``
+   * - R2
+     - The scoreboard's ports are used twice in one cycle.
+     - The last two acknowledgements of a page arrive back to back. The
+       read-back of the first and the write of the second address one row on
+       one edge, so the page commits twice or with a line missing. The clear
+       at admission also competes with acknowledgements for the write port.
+     - The first acknowledgement of a page writes its whole row, which
+       removes the clear at admission. Of two back-to-back acknowledgements
+       to one row, only the later read-back judges the row. The SRAM model
+       returns unknown data for a read of the row being written.
+     - high
+     - ``test=collide``
+   * - R3
+     - Inputs that have no ready signal arrive in a gated region.
+     - The engine is idle and the producer index moves. Descriptor beats
+       return while staging is gated, and fetch waits for ever. A read credit
+       that returns after the last acknowledgement reaches a gated window and
+       is lost.
+     - Each region stays on while any transfer toward it is outstanding. The
+       input registers of the read return, credit and acknowledgement ports
+       are on ungated clock taps.
+     - high
+     - ``test=collide``, ``test=workload``
+   * - R4
+     - The drain scheduler looks one cycle too few ahead.
+     - A return beat at the pin in cycle 10 writes bank 2 at the end of
+       cycle 12. A pick registered in cycle 10 reads bank 2 in cycles 11 and
+       12, and its second read meets the write.
+     - Return data passes three register stages, and the registered pick
+       sees the bank of every beat in them.
+     - high
+     - ``test=collide``, ``test=stress``
+   * - R5
+     - Gated registers miss the synchronous reset.
+     - From a random start, the enable registers come out of reset idle and
+       close all four gates during ``eng_rst_n``. Window valid bits and
+       counters keep their power-up values, and control outputs are unknown
+       in a four-state simulation.
+     - Every regional gate is held open while the synchronized engine reset
+       is active. The minimum reset length covers the gate's latch and two
+       gated edges.
+     - high
+     - ``test=resets``, gate-level runs from random starts (sign-off
+       ``gatesim``)
+   * - R6
+     - ``cxl_rst_n`` alone replays commits.
+     - Five commits were sent and completion is asleep. The commit channel
+       reset clears the read pointer while the write pointer behind the
+       closed gate stays at five, so records 0 to 4 are sent again.
+     - The commit queue pointers are on ungated taps. A one-sided reset
+       empties the queue by discarding entries on the read side, and the
+       pointers are cleared only while both sides see a reset.
+     - high
+     - ``test=resets``
+   * - R7
+     - A toggle handshake breaks on a one-sided reset.
+     - With request and acknowledge both high, ``fab_rst_n`` alone returns
+       the request to zero, and the engine side takes the falling edge as a
+       write of zero to address zero. ``eng_rst_n`` alone replays the last
+       write.
+     - Register forwarding uses a four-phase handshake whose reset level is
+       idle, and a reset of either side clears both ends.
+     - high
+     - ``test=resets``, ``test=regs``
+   * - R8
+     - AHB stalls or loses writes during an engine reset.
+     - Software writes three registers while ``eng_rst_n`` is low. The
+       second write either holds HREADY low for the whole reset or overwrites
+       the first before it is taken.
+     - The register block never waits on the engine. Each setting is held
+       with its own pending bit and forwarded after the reset, and engine
+       state is read from a copy in the register block.
+     - high
+     - ``test=regs``, ``test=resets``
+   * - R9
+     - The east end of the strip cannot hold completion.
+     - Staging was given 160 um for four 33.25 um banks, two channels and
+       halos, which need at least 163 um, and completion was left 25 um for
+       two scoreboard SRAMs and about 2,500 flops, or 90 to 105% of its free
+       area.
+     - Registers, fetch and completion share the west region, with the
+       descriptor store along the south edge and the scoreboard SRAMs above
+       it. The window follows, and staging takes the east half. Each region's
+       extent is derived from its synthesized area at no more than 65% of its
+       free area.
+     - high
+     - ``runs/`` floorplan record
+   * - R10
+     - The bank channels cannot hold their pins and registers.
+     - 523 data pins under two 12 um channels need 523 M5 tracks where 24 um
+       holds 500. The channels also need about 405 um2 of registers and hold
+       buffers in 374 um2, under a blockage that keeps placement out.
+     - Data pins are spread along the south edge under the staging row and
+       reach the channels over the banks on M5 to M7. Channels are about
+       20 um wide with a partial density limit.
+     - high
+     - ``runs/`` floorplan record
+   * - R11
+     - The insertion budget is spent before derates.
+     - The middle of the south edge lay inside bank 0, so the root buffer
+       could not stand at the clock pin. The pin driver takes about 33 ps and
+       an LVT clock gate about 50 ps, which brought insertion to 353 ps
+       nominal and about 370 ps derated.
+     - No macro lies within 10 um of the middle of the south edge. Trunk
+       buffers and clock gates are SLVT, and the budget is checked on
+       derated arrivals from the port with its SDC driver.
+     - high
+     - ``runs/`` floorplan record; trunk report (not yet run)
+   * - R12
+     - Port registers fall outside sign-off's port skew.
+     - Memory-port registers in three regions were 65 ps apart under the
+       old skew split, which put 77 registers 57.5 ps from the mean against
+       the 44 ps allowed.
+     - Every memory-port register hangs in a leaf group padded to one
+       arrival within 20 ps at both corners.
+     - high
+     - trunk report (not yet run)
+   * - S1
+     - An engine reset alone repeats old moves or skips aborted ones.
+     - The ring holds 256 entries, producer and consumer are 40, and the
+       engine is enabled and idle. ``eng_rst_n`` pulses alone. If the engine
+       reloads its enable and restarts at index 0, it repeats moves that
+       committed long ago. If it restarts from its last index, descriptors
+       that were fetched and aborted are skipped without notice.
+     - The engine leaves reset disabled and the enable is not forwarded
+       again. Software writes ``START`` and then ``CTRL.ENABLE``. A register
+       reset alone leaves the engine running with its own indices.
+     - high
+     - ``test=resets``
+   * - S2
+     - A foreign reset asserts asynchronously into running synchronous
+       logic.
+     - ``eng_rst_n`` falls while the commit channel runs, with both queue
+       pointers at Gray 0110. The reset's synchronizer in ``cxl_clk`` clears
+       just before an edge and one pointer bit clears while another does
+       not, so the queue looks non-empty and a stale record is sent, or a
+       presented record is withdrawn without ``cmt_ready``.
+     - Every foreign reset enters a running domain through a plain
+       two-stage synchronizer, so both its edges are synchronous there.
+       Queue pointers move only one Gray step at a time, and a record
+       already presented completes its handshake.
+     - high
+     - ``test=resets`` (reset in each cycle of a commit crossing)
+   * - S3
+     - A few busy destination queues fill the staging store.
+     - Page ``i`` reads queue ``i mod 8`` and writes queue
+       ``floor(i/4) mod 8``. Issue takes the oldest page per source queue,
+       whose lines all go to two destination queues, so the 128 slots fill in
+       about 341 cycles and the rate falls to 512 cycles a page.
+     - Each destination queue may hold at most 16 staging slots, counted
+       from read issue to the slot's release, and issue skips a page whose
+       destination queue is at its limit.
+     - high
+     - ``test=hotdest``
+   * - S4
+     - The completion clock gate closes while finished pages wait.
+     - ``cxl_rst_n`` is held low while the last pages of a batch finish.
+       The commit queue cannot accept, so the finished pages wait in the
+       done vector. With no write outstanding and the queue empty, the gate
+       closes, and nothing wakes it when the reset ends.
+     - Completion stays on while any admitted page has not retired.
+     - high
+     - ``test=resets``

@@ -1,0 +1,371 @@
+// ==========================================================================
+// pme_window.sv   Window entries, hazard check and line read issue
+// ==========================================================================
+
+module pme_window #(
+    parameter int  WINDOW_ENTRIES = 32,
+    localparam int ENTRY_BITS     = $clog2(WINDOW_ENTRIES)
+) (
+    input  logic                  clk,
+    input  logic                  gclk,
+    input  logic                  reset,
+    input  logic                  running,
+
+    output logic                  mem_rd_req_valid,
+    output logic [45:0]           mem_rd_req_addr,
+    output logic [7:0]            mem_rd_req_tag,
+    input  logic                  mem_rd_crd_valid,
+    input  logic [3:0]            mem_rd_crd_queue,
+
+    input  logic                  drd_valid,
+    input  logic [45:0]           drd_addr,
+    input  logic [7:0]            drd_tag,
+    output logic                  drd_grant,
+
+    input  logic                  cand_valid,
+    input  logic [39:0]           cand_source,
+    input  logic [39:0]           cand_destination,
+    output logic                  cand_take,
+
+    input  logic                  slot_avail,
+    input  logic [6:0]            slot_id,
+    output logic                  rd_issue,
+    output logic [ENTRY_BITS-1:0] rd_issue_entry,
+    output logic [5:0]            rd_issue_line,
+    output logic [3:0]            rd_issue_queue,
+    input  logic                  slot_release,
+    input  logic [3:0]            slot_release_queue,
+    input  logic [ENTRY_BITS-1:0] wr_lookup_entry,
+    output logic [39:0]           wr_lookup_destination,
+    output logic                  rd_req_sent,
+
+    output logic                  admit_valid,
+    output logic [ENTRY_BITS-1:0] admit_entry,
+    input  logic                  admit_ready,
+    input  logic                  retire_valid,
+    input  logic [ENTRY_BITS-1:0] retire_entry,
+
+    output logic                  window_busy
+);
+
+    localparam int PAIRS = WINDOW_ENTRIES * (WINDOW_ENTRIES - 1) / 2;
+
+    // Bit of the age triangle that is set when entry first was admitted
+    // before entry second (first < second).
+    function automatic int pair(input int first, input int second);
+        return first * WINDOW_ENTRIES - first * (first + 1) / 2 + second - first - 1;
+    endfunction
+
+    // ======================================================================
+    // Entry state
+    // ======================================================================
+
+    logic [WINDOW_ENTRIES-1:0] entry_valid;
+    logic [39:0]               entry_source      [WINDOW_ENTRIES];
+    logic [39:0]               entry_destination [WINDOW_ENTRIES];
+    logic [WINDOW_ENTRIES-1:0] entry_wait        [WINDOW_ENTRIES];
+    logic [6:0]                entry_lines       [WINDOW_ENTRIES];
+    logic [PAIRS-1:0]          entry_older;
+
+    logic [2:0]                credit_count      [16];
+    logic [4:0]                slot_count        [16];
+
+    logic                      credit_return_valid;
+    logic [3:0]                credit_return_queue;
+
+    logic                      pick_valid;
+    logic [WINDOW_ENTRIES-1:0] pick_select;
+
+    // ======================================================================
+    // Hazard check and admission
+    // ======================================================================
+
+    logic [WINDOW_ENTRIES-1:0] retire_hit;
+    logic [WINDOW_ENTRIES-1:0] cand_match;
+    logic [WINDOW_ENTRIES-1:0] free_select;
+    logic                      free_seen;
+    logic                      admit;
+
+    always_comb begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            retire_hit[i] = retire_valid && retire_entry == ENTRY_BITS'(i);
+        end
+    end
+
+    // An entry that retires in this cycle no longer holds the candidate back.
+    always_comb begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            cand_match[i] = entry_valid[i] && !retire_hit[i]
+                && (cand_source == entry_source[i]
+                    || cand_source == entry_destination[i]
+                    || cand_destination == entry_source[i]
+                    || cand_destination == entry_destination[i]);
+        end
+    end
+
+    // lowest free entry
+    always_comb begin
+        free_seen = 1'b0;
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            free_select[i] = !entry_valid[i] && !free_seen;
+            free_seen      = free_seen || !entry_valid[i];
+        end
+    end
+
+    always_comb begin
+        admit_entry = '0;
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (free_select[i]) begin
+                admit_entry = admit_entry | ENTRY_BITS'(i);
+            end
+        end
+    end
+
+    assign admit       = running && admit_ready && cand_valid && free_seen;
+    assign admit_valid = admit;
+    assign cand_take   = admit;
+
+    // ======================================================================
+    // Entry update
+    // ======================================================================
+
+    always_ff @(posedge gclk) begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (reset) begin
+                entry_valid[i] <= 1'b0;
+            end else if (admit && free_select[i]) begin
+                entry_valid[i] <= 1'b1;
+            end else if (retire_hit[i]) begin
+                entry_valid[i] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (admit && free_select[i]) begin
+                entry_source[i]      <= cand_source;
+                entry_destination[i] <= cand_destination;
+                entry_wait[i]        <= cand_match;
+            end else begin
+                entry_wait[i]        <= entry_wait[i] & ~retire_hit;
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (admit && free_select[i]) begin
+                entry_lines[i] <= 7'd0;
+            end else if (rd_issue && pick_select[i]) begin
+                entry_lines[i] <= entry_lines[i] + 7'd1;
+            end
+        end
+    end
+
+    // The admitted entry becomes younger than every other entry.
+    always_ff @(posedge gclk) begin
+        for (int first = 0; first < WINDOW_ENTRIES; first++) begin
+            for (int second = 0; second < WINDOW_ENTRIES; second++) begin
+                if (second > first && admit && free_select[second]) begin
+                    entry_older[pair(first, second)] <= 1'b1;
+                end else if (second > first && admit && free_select[first]) begin
+                    entry_older[pair(first, second)] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ======================================================================
+    // Line read pick
+    // ======================================================================
+
+    // The held pick has reserved a credit, a slot count and a line, but the
+    // counters only see it when it issues. Its queues are not known in time
+    // to be compared, so every queue keeps one credit and one slot in hand
+    // for a held pick, whether or not one is held. A waiting descriptor read
+    // keeps one more credit of its own queue. This leaves three credits and
+    // 15 slots per queue to the picks, which the fabric rate does not need.
+    logic [15:0]               credit_ok;
+    logic [15:0]               slot_ok;
+    logic [3:0]                drd_queue;
+    logic [3:0]                entry_source_queue      [WINDOW_ENTRIES];
+    logic [3:0]                entry_destination_queue [WINDOW_ENTRIES];
+    logic [5:0]                entry_line              [WINDOW_ENTRIES];
+    logic [WINDOW_ENTRIES-1:0] eligible;
+    logic [WINDOW_ENTRIES-1:0] pick_next;
+    logic                      pick_load;
+
+    assign drd_queue = drd_addr[9:6];
+
+    for (genvar q = 0; q < 16; q++) begin : queue_state
+        assign credit_ok[q] = credit_count[q] > (drd_valid && drd_queue == 4'(q) ? 3'd2 : 3'd1);
+        assign slot_ok[q]   = slot_count[q] < 5'd15;
+    end
+
+    for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : entry_pick
+        logic lines_left;
+
+        assign entry_source_queue[i]      = entry_source[i][3:0];
+        assign entry_destination_queue[i] = entry_destination[i][3:0];
+        assign entry_line[i]              = entry_lines[i][5:0];
+
+        assign lines_left  = entry_lines[i] != 7'd64
+            && !(pick_valid && pick_select[i] && entry_lines[i] == 7'd63);
+        assign eligible[i] = entry_valid[i]
+            && entry_wait[i] == '0
+            && lines_left
+            && credit_ok[entry_source_queue[i]]
+            && slot_ok[entry_destination_queue[i]];
+    end
+
+    // oldest eligible entry
+    always_comb begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            pick_next[i] = eligible[i];
+            for (int j = 0; j < WINDOW_ENTRIES; j++) begin
+                if (j < i && eligible[j] && entry_older[pair(j, i)]) begin
+                    pick_next[i] = 1'b0;
+                end
+                if (j > i && eligible[j] && !entry_older[pair(i, j)]) begin
+                    pick_next[i] = 1'b0;
+                end
+            end
+        end
+    end
+
+    assign pick_load = !pick_valid || rd_issue;
+
+    always_ff @(posedge gclk) begin
+        if (reset) begin
+            pick_valid <= 1'b0;
+        end else if (pick_load) begin
+            pick_valid <= |eligible;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (pick_load) begin
+            pick_select <= pick_next;
+        end
+    end
+
+    // ======================================================================
+    // Line read issue and descriptor read grant
+    // ======================================================================
+
+    logic [39:0]               pick_source;
+    logic [5:0]                pick_line;
+    logic [3:0]                pick_source_queue;
+    logic [3:0]                pick_destination_queue;
+
+    always_comb begin
+        pick_source            = '0;
+        pick_line              = '0;
+        pick_destination_queue = '0;
+        rd_issue_entry         = '0;
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (pick_select[i]) begin
+                pick_source            = pick_source | entry_source[i];
+                pick_line              = pick_line | entry_line[i];
+                pick_destination_queue = pick_destination_queue | entry_destination_queue[i];
+                rd_issue_entry         = rd_issue_entry | ENTRY_BITS'(i);
+            end
+        end
+    end
+
+    assign pick_source_queue = pick_source[3:0];
+
+    assign drd_grant = running && drd_valid && credit_count[drd_queue] > 3'(pick_valid);
+    assign rd_issue  = running && pick_valid && slot_avail && !drd_grant;
+
+    assign rd_issue_line  = pick_line;
+    assign rd_issue_queue = pick_destination_queue;
+
+    // ======================================================================
+    // Read request port
+    // ======================================================================
+
+    always_ff @(posedge gclk) begin
+        if (reset) begin
+            mem_rd_req_valid <= 1'b0;
+        end else begin
+            mem_rd_req_valid <= drd_grant || rd_issue;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (drd_grant) begin
+            mem_rd_req_addr <= drd_addr;
+            mem_rd_req_tag  <= drd_tag;
+        end else begin
+            mem_rd_req_addr <= {pick_source, pick_line};
+            mem_rd_req_tag  <= {1'b0, slot_id};
+        end
+    end
+
+    assign rd_req_sent = mem_rd_req_valid;
+
+    // ======================================================================
+    // Read credits and destination slot counts
+    // ======================================================================
+
+    // The credit port has no ready, so it samples every edge.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credit_return_valid <= 1'b0;
+        end else begin
+            credit_return_valid <= mem_rd_crd_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        credit_return_queue <= mem_rd_crd_queue;
+    end
+
+    always_ff @(posedge gclk) begin
+        for (int q = 0; q < 16; q++) begin
+            if (reset) begin
+                credit_count[q] <= 3'd4;
+            end else begin
+                credit_count[q] <= credit_count[q]
+                    + 3'(credit_return_valid && credit_return_queue == 4'(q))
+                    - 3'(rd_issue && pick_source_queue == 4'(q))
+                    - 3'(drd_grant && drd_queue == 4'(q));
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        for (int q = 0; q < 16; q++) begin
+            if (reset) begin
+                slot_count[q] <= 5'd0;
+            end else begin
+                slot_count[q] <= slot_count[q]
+                    + 5'(rd_issue && pick_destination_queue == 4'(q))
+                    - 5'(slot_release && slot_release_queue == 4'(q));
+            end
+        end
+    end
+
+    // ======================================================================
+    // Write address lookup and busy
+    // ======================================================================
+
+    always_comb begin
+        wr_lookup_destination = '0;
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (wr_lookup_entry == ENTRY_BITS'(i)) begin
+                wr_lookup_destination = wr_lookup_destination | entry_destination[i];
+            end
+        end
+    end
+
+    always_comb begin
+        window_busy = |entry_valid;
+        for (int q = 0; q < 16; q++) begin
+            window_busy = window_busy || credit_count[q] != 3'd4;
+        end
+    end
+
+endmodule
