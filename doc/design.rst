@@ -372,9 +372,64 @@ scan flops, clock gates, 5% OCV and uncertainty in.
 8. Verification
 ===============
 
-The ordering rules (hazard hold, admission, credits, staging and
-out-of-order commit) are model-checked in two small Murphi models
-(``make model``). The top-level testbench is written from the interface
+8.1 Protocol models
+-------------------
+
+The ordering rules were model-checked in Murphi before the window's RTL was
+written, with the two models under ``murphi/`` (``make model``, Rumur with
+4 threads). Both check ownership (no two admitted, non-waiting pages touch
+one page number, and no line is read while a write to it is outstanding),
+data (page versions against one-at-a-time execution in ring order), order
+(a page commits after every earlier page that it depends on, and exactly
+once) and deadlock. A message that a state does not expect is an error, and
+every collision that the plan names is a cover that must be reached.
+
+==================  ==========================  ==========================
+Item                ``messages.m``              ``window.m``
+==================  ==========================  ==========================
+Level               messages, any timing        pipeline, cycle by cycle
+Descriptors         3 over 3 page numbers       4 over 2 page numbers
+Lines per page      2                           2
+Bank queues         2                           1
+Window entries      3                           3
+Staging slots       2                           2
+States              1,940,374                   4,809,375
+Run time            46 s                        175 s
+==================  ==========================  ==========================
+
+The models settled the following points, which the RTL follows.
+
+* The hazard comparison and the free-entry choice read the entry registers
+  at the start of the cycle, so a candidate is never compared against the
+  entry that it is being written into.
+* The free entry is the lowest one whose valid bit is clear at the start of
+  the cycle, so an entry that retires is free from the next cycle. A
+  variant that admits into the retiring entry holds every property too, so
+  this one-cycle wait is a choice and not a necessity.
+* A credit received in cycle ``t`` is usable by an issue decision in
+  ``t+2``, and a credit and an issue of one queue in one cycle both count.
+* Of two back-to-back acknowledgements to one scoreboard row, the earlier
+  read-back is dropped, and the first acknowledgement of a page writes the
+  whole row. With either rule removed, the model reads an unknown row.
+
+No counterexample showed a fault of the plan. Five deliberate faults (no
+wait-mask clear at retirement, comparison against active entries only, a
+retiring entry counted as a match, no read-back drop, a masked first write)
+each make their model fail (``make -C murphi faults``).
+
+The models leave out resets, clock gating, the commit queue's clock
+crossing, register forwarding and the two beats of a line, so staging bank
+conflicts are covered by the testbench alone. ``messages.m`` has no cycle
+timing and lets any eligible entry issue. ``window.m`` leaves out
+descriptor fetch, write credits, the return pipeline and the drain
+scheduler, and takes at most one read-side and one write-side event a
+cycle. Sizes are far below the real 64 lines, 16 queues, 128 slots and 24
+entries.
+
+8.2 Testbench
+-------------
+
+The top-level testbench is written from the interface
 specification by an author other than the RTL's, and checks the final
 memory image and the set of commits against the reference model in
 ``model/``. Its sustained workload prints ``FIGURE page_cycles N``, the mean

@@ -14,6 +14,82 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ, and both start a transfer alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mem_wr_ack_tag[15]", "mem_wr_ack_tag[14]", "mem_wr_ack_tag[13]", "mem_wr_ack_tag[12]", "mem_wr_ack_tag[11]"]
+reason = "a write tag holds the window entry and line number in its low bits, and bits 15:12 are zero by the interface"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_wr_req_tag[15]", "mem_wr_req_tag[14]", "mem_wr_req_tag[13]", "mem_wr_req_tag[12]", "mem_wr_req_tag[11]"]
+reason = "a write tag holds the window entry and line number in its low bits, and bits 15:12 are zero by the interface"
+
+[[crossing]]
+scheme = "reset"
+from   = ["eng_rst_n", "cxl_rst_n", "fab_rst_n"]
+to     = ["u_eng_reset.stages*", "u_cxl_reset.stages*", "u_fab_reset.stages*"]
+modes  = ["func"]
+reason = "each raw reset asserts its own domain's reset synchronizer asynchronously and is released through its two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["eng_rst_n", "cxl_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "a raw reset enters every other domain that it reaches inverted through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["eng_rst_n", "cxl_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "the resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.forward_req_q", "u_regs.status_ack_q", "u_regs.forward_ack_q", "u_regs.status_req_q"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge of setting forwarding and status copies between fab_clk and eng_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_complete.fifo_wptr_gray", "u_commit_cdc.fifo_rptr_gray"]
+modes  = ["func"]
+reason = "Gray write and read pointers of the commit queue"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_cdc.lost_gray", "u_commit_cdc.lost_count[15]"]
+modes  = ["func"]
+reason = "lost count in Gray code toward the register block; its top bit equals the count's top bit, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_select_q", "u_regs.held_value_q"]
+modes  = ["func"]
+reason = "setting held while its forwarding request is up, taken by the engine on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snap_consumer_q", "u_regs.snap_committed_q", "u_regs.snap_running_q", "u_regs.snap_busy_q"]
+modes  = ["func"]
+reason = "engine status held while the status request is up, taken by the register block on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_complete.fifo_slot*"]
+modes  = ["func"]
+reason = "commit queue words, read on the commit clock only once the synchronized write pointer shows them"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]

@@ -1,0 +1,174 @@
+# ==========================================================================
+# common.tcl   Views, constraints and stage checks shared by OpenROAD stages
+# ==========================================================================
+
+source flow/config.tcl
+set_thread_count $threads
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    foreach file [cell_lefs $::place_flavours] {
+        read_lef $file
+    }
+    foreach file [macro_lefs] {
+        read_lef $file
+    }
+}
+
+# Cell Liberty first, so that the session counts in ps and fF
+proc read_libs {} {
+    suppress_message STA 1212
+    foreach file [cell_libs SS $::place_flavours] {
+        read_liberty $file
+    }
+    foreach file [macro_libs] {
+        read_liberty $file
+    }
+}
+
+proc set_rc {} {
+    source $::platform_dir/setRC.tcl
+
+    # The platform gives the supply layers no resistance, which stops the
+    # grid checks. The values are the extraction rules'.
+    set_layer_rc -layer M8 -resistance $::rc_m8 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance $::rc_m9 -capacitance 1e-10
+}
+
+# ==========================================================================
+# Constraints
+# ==========================================================================
+
+# An object query in the SDC that finds nothing is an error here, not the
+# warning that OpenSTA gives, so a renamed port or register stops the stage.
+proc read_constraints {sdc} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$command ::sdc_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [sdc_COMMAND {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "COMMAND $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$command {}
+        rename ::sdc_$command ::$command
+    }
+    if {$failed} {
+        utl::error FLW 1 "$sdc: $message"
+    }
+}
+
+# Asynchronous inputs have no input delay, only their bound. OpenSTA then
+# counts the registers that sample them as unconstrained although the bound
+# times them, so those two findings are held to the bound here.
+proc require_constrained {} {
+    if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+        utl::error FLW 2 "check_setup is not clean"
+    }
+    foreach error [sta::check_timing_cmd 1 0 0 0 0 0 0] {
+        foreach port [lrange $error 1 end] {
+            if {$port ni $::async_inputs} {
+                utl::error FLW 11 "input $port has no input delay"
+            }
+        }
+    }
+    set async_ports [get_ports $::async_inputs]
+    foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+        foreach endpoint [lrange $error 1 end] {
+            set paths [find_timing_paths -from $async_ports -to [get_pins $endpoint] -path_delay max]
+            if {![llength $paths] || [get_property [lindex $paths 0] slack] eq "INF"} {
+                utl::error FLW 12 "endpoint $endpoint is unconstrained"
+            }
+            utl::info FLW 13 "endpoint $endpoint is held by the bound on its asynchronous input"
+        }
+    }
+}
+
+# ==========================================================================
+# Stage checks
+# ==========================================================================
+
+proc macros {} {
+    return [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] ""]
+}
+
+# Every macro placed, fixed, on the grid, in the core and clear of the others
+proc require_legal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set placed {}
+    foreach inst [macros] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            utl::error FLW 3 "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            utl::error FLW 4 "macro $name is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            utl::error FLW 5 "macro $name lies outside the core"
+        }
+        foreach other $placed {
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] &&
+                [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                utl::error FLW 6 "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend placed $inst
+    }
+    if {![llength $placed]} {
+        utl::error FLW 7 "no macro found"
+    }
+}
+
+# Every supply pin on its net, and each net a connected grid
+proc require_connected_supplies {args} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    utl::warn FLW 8 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                }
+            }
+        }
+    }
+    if {$open} {
+        utl::error FLW 9 "$open supply pins are unconnected"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$args} message]} {
+            utl::error FLW 10 "$net: $message"
+        }
+    }
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc stage_dir {stage} {
+    set dir $::build_dir/$stage
+    file mkdir $dir
+    return $dir
+}

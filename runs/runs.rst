@@ -1,0 +1,34 @@
+.. ==========================================================================
+.. runs.rst   Flow runs of edgero_pme
+.. ==========================================================================
+
+=================
+Flow runs
+=================
+
+Every run is listed below, with the stage that it reached. Timing is at the
+slow corner with ideal clocks after placement. Hold is the worst hold slack
+at that corner. Overflow is that of global placement, since no run has
+been routed yet. A dash stands for a figure that the run did not reach.
+
+==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
+Run                         Stage        WNS (ps)    TNS (ns)     Hold ps   Overflow    DRC    Area (um2)     Record
+==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
+Sizing, 24 to 48 entries    synthesis    -           -            -         -           -      8,137-12,914   window_entries.rst
+Store trial, turned         global rt.   -           -            -         -           217    -              desc_store_trial.rst
+Store trial, upright        det. route   -           -            -         -           248    -              desc_store_trial.rst
+32 entries, region fences   global pl.   -           -            -         0.194       -      -              place_regions.rst
+32 entries, no fences       global pl.   -           -            -         0.099       -      -              place_regions.rst
+32 entries, soft channels   placement    -278.7      -989.2       +18.9     0.099       -      -              place_regions.rst
+24 entries                  placement    -215.4      -272.0       +12.9     0.0997      -      9,246.7        place_24.rst
+24 entries, later RTL       placement    -232.6      -27.9        +11.6     0.0999      -      9,219.0        place_24.rst
+==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
+
+DRC counts are markers of the platform deck in a window around the
+descriptor store. Area is the synthesized cell area for the sizing runs
+and the placed cell area otherwise.
+
+``place.png`` shows the placement at 24 entries: the turned descriptor
+store at the south-west corner, the scoreboard pair at the north of the
+west region, and the four staging banks with their two channels at the
+east end.

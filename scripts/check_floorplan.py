@@ -1,0 +1,364 @@
+# ==========================================================================
+# check_floorplan.py   Placed layout against the floorplan and scan targets
+# ==========================================================================
+
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+if len(sys.argv) != 3:
+    print("usage: openroad -python check_floorplan.py PLACED.odb SETTINGS.tcl")
+    sys.exit(2)
+odb_path, settings_path = sys.argv[1:]
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"source {settings_path}")
+
+
+def setting(name):
+    return design.evalTclString(f"set ::{name}")
+
+
+def number(name):
+    return float(setting(name))
+
+
+failures = []
+passes = []
+notes = []
+
+
+def judge(ok, item, detail):
+    (passes if ok else failures).append(f"{item}: {detail}")
+
+
+database = odb.dbDatabase.create()
+if odb.read_db(database, odb_path) is None:
+    print(f"FAIL read: cannot read {odb_path}")
+    sys.exit(1)
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+core = block.getCoreArea()
+core_x0, core_y0, core_x1, core_y1 = (um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax()))
+core_width = core_x1 - core_x0
+core_height = core_y1 - core_y0
+middle = (core_x0 + core_x1) / 2
+halo = number("macro_halo")
+
+
+def box_um(box):
+    return um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())
+
+
+# ==========================================================================
+# Outline and utilization
+# ==========================================================================
+
+aspect = number("aspect_ratio")
+judge(abs(core_width / core_height - aspect) < 0.02 * aspect,
+      "outline", f"core {core_width:.3f} x {core_height:.3f} um, ratio {core_width / core_height:.3f}")
+
+area_report = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(odb_path))), "scan", "synth_area.rpt")
+synth_area = {}
+try:
+    with open(area_report) as handle:
+        for line in handle:
+            key, value = line.split()
+            synth_area[key] = float(value)
+except (OSError, ValueError):
+    failures.append(f"utilization: no synthesized area in {area_report}")
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+macro_area = sum(um(m.getMaster().getWidth()) * um(m.getMaster().getHeight()) for m in macros)
+if synth_area:
+    cells = sum(value for key, value in synth_area.items() if key != "macro")
+    start = (cells + macro_area) / (core_width * core_height)
+    target = number("start_utilization")
+    bank = database.findMaster("fakeram7_64x256")
+    bank_span = 4 * um(bank.getWidth()) + 2 * number("bank_channel") + 2 * halo
+    widened = core_width <= 2 * (bank_span + number("middle_keepout")) + 1.0
+    ok = abs(start - target) < 0.005 or (widened and start < target)
+    judge(ok, "utilization", f"starting {start:.3f} against {target:.2f}" + (", widened for the bank row" if widened else ""))
+
+placed_area = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isBlock() and master.getType() not in ("CORE_SPACER",):
+        placed_area += um(master.getWidth()) * um(master.getHeight())
+placed = (placed_area + macro_area) / (core_width * core_height)
+notes.append(f"utilization: placed {placed:.3f} with taps, scan flops and repair buffers")
+
+# ==========================================================================
+# Macros: kinds, orientation, pin sides, edges and keep-outs
+# ==========================================================================
+
+
+def pin_side(inst):
+    x0, y0, x1, y1 = box_um(inst.getBBox())
+    points = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        pin = iterm.getBBox()
+        points.append(((um(pin.xMin() + pin.xMax()) / 2 - x0) / (x1 - x0),
+                       (um(pin.yMin() + pin.yMax()) / 2 - y0) / (y1 - y0)))
+    x = sum(p[0] for p in points) / len(points)
+    y = sum(p[1] for p in points) / len(points)
+    for side, test in (("north", y > 0.95), ("south", y < 0.05), ("east", x > 0.95), ("west", x < 0.05)):
+        if test:
+            return side
+    return "inside"
+
+
+kinds = {}
+for inst in macros:
+    kinds.setdefault(inst.getMaster().getName(), []).append(inst)
+for name, count in (("fakeram_256x128", 1), ("fakeram7_64x256", 4), ("fakeregfile_128x64", 2)):
+    found = len(kinds.get(name, []))
+    judge(found == count, "macros", f"{found} of {name}, expected {count}")
+
+for inst in macros:
+    status = inst.getPlacementStatus()
+    x0, y0, x1, y1 = box_um(inst.getBBox())
+    judge(status in ("FIRM", "LOCKED", "COVER"), "macros", f"{inst.getName()} is {status}")
+    judge(x0 >= core_x0 - 0.001 and y0 >= core_y0 - 0.001 and x1 <= core_x1 + 0.001 and y1 <= core_y1 + 0.001,
+          "macros", f"{inst.getName()} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), inside the core")
+
+if len(kinds.get("fakeram_256x128", [])) == 1:
+    store = kinds["fakeram_256x128"][0]
+    x0, y0, x1, y1 = box_um(store.getBBox())
+    judge(store.getOrient() in ("R90", "R270", "MXR90", "MYR90"), "orientation",
+          f"descriptor store {store.getOrient()}, turned a quarter")
+    judge(pin_side(store) == "north", "orientation", f"descriptor store pins face {pin_side(store)}")
+    judge(abs(y0 - core_y0) < 0.01 and abs(x0 - core_x0) < 0.01, "edges",
+          f"descriptor store at ({x0:.3f}, {y0:.3f}), flush with the south edge at the west end")
+
+banks = sorted(kinds.get("fakeram7_64x256", []), key=lambda inst: inst.getBBox().xMin())
+if len(banks) == 4:
+    for index, inst in enumerate(banks):
+        x0, y0, x1, y1 = box_um(inst.getBBox())
+        facing = "east" if index % 2 == 0 else "west"
+        judge(inst.getOrient() in ("R0", "MY", "MX", "R180"), "orientation", f"{inst.getName()} {inst.getOrient()}, upright")
+        judge(pin_side(inst) == facing, "orientation", f"{inst.getName()} pins face {pin_side(inst)}, channel to the {facing}")
+        judge(0 <= y0 - core_y0 < 0.048, "edges", f"{inst.getName()} bottom at {y0:.3f}, flush with the south edge to a track")
+    for left, right in ((banks[0], banks[1]), (banks[2], banks[3])):
+        channel = um(right.getBBox().xMin() - left.getBBox().xMax())
+        judge(abs(channel - number("bank_channel")) < 2.5, "channels", f"bank channel {channel:.3f} um")
+    east = um(banks[3].getBBox().xMax())
+    judge(abs(east - core_x1) < 0.01 or core_x1 - east >= number("min_row_segment") + halo,
+          "edges", f"last bank ends {core_x1 - east:.3f} um from the east edge")
+
+score = sorted(kinds.get("fakeregfile_128x64", []), key=lambda inst: inst.getBBox().xMin())
+if len(score) == 2:
+    for inst, facing in zip(score, ("east", "west")):
+        x0, y0, x1, y1 = box_um(inst.getBBox())
+        judge(inst.getOrient() in ("R0", "MY", "MX", "R180"), "orientation", f"{inst.getName()} {inst.getOrient()}, upright")
+        judge(pin_side(inst) == facing, "orientation", f"{inst.getName()} pins face {pin_side(inst)}, channel to the {facing}")
+        judge(y0 >= (core_y0 + core_y1) / 2 and 0 <= core_y1 - y1 < 0.048 and x1 < middle, "edges",
+              f"{inst.getName()} at ({x0:.3f}, {y0:.3f}), flush with the north edge in the west half")
+
+keepout = number("middle_keepout")
+for inst in macros:
+    x0, y0, x1, y1 = box_um(inst.getBBox())
+    distance = max(x0 - middle, middle - x1, 0.0, y0 - core_y0)
+    judge(distance >= keepout - 0.001, "keep-out", f"{inst.getName()} {distance:.3f} um from the middle of the south edge")
+
+# Nothing but other macros inside a macro's halo
+halo_boxes = []
+for inst in macros:
+    x0, y0, x1, y1 = box_um(inst.getBBox())
+    halo_boxes.append((inst.getName(), x0 - halo + 0.001, y0 - halo + 0.001, x1 + halo - 0.001, y1 + halo - 0.001))
+intruders = 0
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    x0, y0, x1, y1 = box_um(inst.getBBox())
+    for name, hx0, hy0, hx1, hy1 in halo_boxes:
+        if x0 < hx1 and hx0 < x1 and y0 < hy1 and hy0 < y1:
+            intruders += 1
+            if intruders <= 5:
+                failures.append(f"halos: {inst.getName()} lies in the halo of {name}")
+            break
+judge(intruders == 0, "halos", f"{intruders} cells inside a {halo} um macro halo")
+
+short_rows = [row for row in block.getRows()
+              if um(row.getBBox().xMax() - row.getBBox().xMin()) < number("min_row_segment") - 0.001]
+judge(not short_rows, "rows", f"{len(short_rows)} row segments shorter than {number('min_row_segment')} um")
+
+partial = [b for b in block.getBlockages() if 0 < b.getMaxDensity() < 100]
+full = [b for b in block.getBlockages() if b.getMaxDensity() in (0, 100) and not b.isSoft()]
+judge(len(partial) >= 3 and not full, "channels",
+      f"{len(partial)} partial density limits, {len(full)} full blockages")
+
+# ==========================================================================
+# Pins by interface and edge
+# ==========================================================================
+
+die = block.getDieArea()
+die_x0, die_y0, die_x1, die_y1 = box_um(die)
+
+
+def edge_of(bterm):
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        return None, None
+    box = boxes[0]
+    x0, y0, x1, y1 = box_um(box)
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    if y0 <= die_y0 + 0.001:
+        return "south", x
+    if y1 >= die_y1 - 0.001:
+        return "north", x
+    if x0 <= die_x0 + 0.001:
+        return "west", y
+    if x1 >= die_x1 - 0.001:
+        return "east", y
+    return "inside", x
+
+
+rules = (
+    (r"mem_", "south"),
+    (r"cmt_", "north"),
+    (r"ahb_", "west"),
+    (r"eng_clk$", "south"),
+    (r"fab_clk$|fab_rst_n$|scan_en$", "west"),
+    (r"cxl_clk$|cxl_rst_n$", "north"),
+    (r"scan_(in|out)\[(\d|1[0-6])\]$", "north"),
+    (r"scan_(in|out)\[17\]$", "west"),
+)
+places = {}
+misplaced = 0
+for bterm in block.getBTerms():
+    name = bterm.getName().replace("\\", "")
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    edge, along = edge_of(bterm)
+    places[name] = (edge, along)
+    for pattern, wanted in rules:
+        if re.match(pattern, name):
+            if edge != wanted:
+                misplaced += 1
+                if misplaced <= 10:
+                    failures.append(f"pins: {name} on the {edge} edge, not the {wanted}")
+            break
+    else:
+        if edge is None:
+            misplaced += 1
+            failures.append(f"pins: {name} has no pin")
+judge(misplaced == 0, "pins", f"{misplaced} ports off their interface's edge")
+
+
+def span(pattern):
+    found = [along for name, (edge, along) in places.items() if re.match(pattern, name) and along is not None]
+    return (min(found), max(found)) if found else (math.nan, math.nan)
+
+
+clock = places.get("eng_clk", (None, math.nan))[1]
+judge(abs(clock - middle) < 2.0, "pins", f"eng_clk at {clock:.3f}, middle of the south edge at {middle:.3f}")
+if banks:
+    bank_x0 = um(banks[0].getBBox().xMin())
+    data = span(r"mem_(rd_ret|wr_dat)_")
+    judge(data[0] >= bank_x0 - 1.0 and data[1] <= core_x1, "pins",
+          f"read return and write data pins {data[0]:.3f} to {data[1]:.3f}, under the staging row from {bank_x0:.3f}")
+    request = span(r"mem_rd_(req|crd)_")
+    acknowledge = span(r"mem_wr_ack_")
+    judge(acknowledge[1] < request[0] and request[1] < middle, "pins",
+          f"acknowledgement {acknowledge[0]:.3f} to {acknowledge[1]:.3f} west of read request {request[0]:.3f} to {request[1]:.3f}")
+if score:
+    commit = span(r"cmt_")
+    judge(commit[0] >= um(score[0].getBBox().xMin()) - 15 and commit[1] <= um(score[1].getBBox().xMax()) + 15,
+          "pins", f"commit pins {commit[0]:.3f} to {commit[1]:.3f}, above the commit queue")
+chains = [places.get(f"scan_in[{chain}]", (None, math.nan))[1] for chain in range(16)]
+judge(all(b > a for a, b in zip(chains, chains[1:])) and chains[-1] - chains[0] > 0.8 * core_width,
+      "pins", f"engine chain inputs from {chains[0]:.3f} to {chains[-1]:.3f}, in order along the strip")
+
+# ==========================================================================
+# Scan flops and clock gates
+# ==========================================================================
+
+first_stage = re.compile(setting("sync_first_stage"))
+scan_enable = block.findNet(setting("scan_enable_port"))
+masters = {}
+plain = []
+unlinked = 0
+gates = []
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    masters[master] = masters.get(master, 0) + 1
+    if master.startswith("DFFHQN") and not first_stage.search(inst.getName()):
+        plain.append(inst.getName())
+    if master.startswith("SDFH") or master.startswith("ICG"):
+        enable = inst.findITerm("SE").getNet()
+        if enable is None or scan_enable is None or enable.getName() != scan_enable.getName():
+            unlinked += 1
+    if master.startswith("ICG"):
+        gates.append(inst.getName())
+scan_flops = sum(count for master, count in masters.items() if master.startswith("SDFH"))
+judge(scan_flops > 0, "scan", f"{scan_flops} scan flops")
+judge(not plain, "scan", f"{len(plain)} plain flops outside the synchronizer first stages {plain[:3]}")
+judge(unlinked == 0, "scan", f"{unlinked} scan flops or clock gates with SE off scan_en")
+judge(len(gates) == 4, "scan", f"{len(gates)} regional clock gates {sorted(gates)}")
+
+# ==========================================================================
+# Routing and supply layers
+# ==========================================================================
+
+tech_layers = [layer.getName() for layer in database.getTech().getLayers() if layer.getType() == "ROUTING"]
+
+
+def layer_index(name):
+    return tech_layers.index(name) if name in tech_layers else -1
+
+
+low, high = setting("min_routing_layer"), setting("max_routing_layer")
+judge(layer_index("M1") <= layer_index(low) and layer_index(high) == layer_index("M7"),
+      "layers", f"signal routing {low} to {high}, within M1 to M7")
+
+strap_layers = setting("straps").split()[0::4]
+judge("M8" in strap_layers and "M9" in strap_layers, "layers", f"strap layers {' '.join(strap_layers)}")
+
+supply_layers = {}
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia():
+                supply_layers.setdefault(net.getName(), set()).add(sbox.getTechLayer().getName())
+for net in ("VDD", "VSS"):
+    layers = supply_layers.get(net, set())
+    judge({"M8", "M9"} <= layers, "layers", f"{net} wires on {' '.join(sorted(layers, key=layer_index))}")
+
+high_pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if layer_index(box.getTechLayer().getName()) > layer_index("M7"):
+                high_pins.append(bterm.getName())
+judge(not high_pins, "layers", f"{len(high_pins)} signal pins above M7")
+
+# ==========================================================================
+# Verdict
+# ==========================================================================
+
+for line in notes:
+    print(f"note {line}")
+for line in passes:
+    print(f"pass {line}")
+for line in failures:
+    print(f"FAIL {line}")
+print(f"check_floorplan: {len(passes)} passed, {len(failures)} failed")
+sys.exit(1 if failures else 0)
