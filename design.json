@@ -34,7 +34,7 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=tierswap", "+test=chain", "+test=hotdest", "+test=collide",
-                 "+test=collide +seed=2", "+test=stress +seed=1", "+test=stress +seed=2", "+test=regs",
+                 "+test=staging", "+test=stress +seed=1", "+test=stress +seed=2", "+test=regs",
                  "+test=latency", "+test=resets +verilator+rand+reset+2", "+test=resets +part=sweep"]
   },
   "spec": "doc/interface.rst",

@@ -287,7 +287,9 @@ The engine state in ``CONSUMER``, ``COMMITTED``, ``LOST``, ``BUSY`` and
 ``RUNNING`` is copied into the register block continuously. A read returns a
 value that the engine held at some time in the 32 ``fab_clk`` cycles before
 the read. ``BUSY`` is 1 while any descriptor is fetched and not committed,
-or a descriptor read, line read or line write is outstanding.
+a descriptor read, line read or line write is outstanding, a read or write
+credit has not yet returned, or a commit record waits in the commit queue
+for ``cmt_ready``.
 
 ``STATUS.ENG_IN_RESET`` is ``eng_rst_n`` inverted, synchronized to
 ``fab_clk``. ``STATUS.ENG_RESET_SEEN`` is set while ``ENG_IN_RESET`` is 1 and

@@ -31,6 +31,9 @@
   bit rd_credit_held      = 1'b0;
   bit wr_credit_held      = 1'b0;
 
+  // Write credits of the queues set here stay with the fabric
+  logic [15:0] wr_credit_stop = '0;
+
   // Any request while this is set is an error
   bit expect_quiet = 1'b0;
   bit power_up_done = 1'b0;
@@ -105,6 +108,11 @@
   int        wr_peak      [16];
   logic [4:0] rd_credit_pipe [2];
   logic [4:0] wr_credit_pipe [2];
+
+  // Lines staged in the engine, from page read request to write request
+  int         staged_lines [16];
+  int         staged_total;
+  int         staged_peak;
 
   // Write beats expected at the next two edges: tag, beat and valid
   logic [13:0] beat_next;
@@ -186,7 +194,9 @@
       wr_charged[queue]   = 0;
       rd_unmatched[queue] = 0;
       wr_unmatched[queue] = 0;
+      staged_lines[queue] = 0;
     end
+    staged_total = 0;
     rd_credit_pipe[0] = '0;
     rd_credit_pipe[1] = '0;
     wr_credit_pipe[0] = '0;
@@ -239,6 +249,8 @@
         fail($sformatf("descriptor read %h outside the ring", address));
     end else begin
       track_read(address, tag);
+      if (rd_move[tag] >= 0)
+        stage_line(model.moves[rd_move[tag]].destination[3:0]);
     end
 
     rd_busy[tag]    = 1'b1;
@@ -284,6 +296,9 @@
     if (wr_charged[queue] > 4)
       fail($sformatf("write request on queue %0d beyond its 4 credits", queue));
 
+    staged_lines[queue]--;
+    staged_total--;
+
     if (beat_next[13])
       fail("write request in the cycle after a write request: data beats overlap");
     beat_next  = {1'b1, tag[11:0], 1'b0};
@@ -298,6 +313,16 @@
     wr_address[tag[11:0]] = address;
     wr_move[tag[11:0]]    = -1;
     track_write(address, tag[11:0]);
+  endfunction
+
+  // The engine keeps at most 16 lines bound to one destination queue
+  function automatic void stage_line(int queue);
+    staged_lines[queue]++;
+    staged_total++;
+    if (staged_total > staged_peak)
+      staged_peak = staged_total;
+    if (staged_lines[queue] > 16)
+      fail($sformatf("%0d lines bound to destination queue %0d are staged", staged_lines[queue], queue));
   endfunction
 
   // A write whose two beats have arrived
@@ -397,13 +422,14 @@
     return chosen;
   endfunction
 
-  function automatic int pick_due_credit(ref credit_entry_t list [$], input bit oldest);
+  function automatic int pick_due_credit(ref credit_entry_t list [$], input bit oldest,
+                                        input logic [15:0] stopped = '0);
     int count;
     int chosen;
     count  = 0;
     chosen = -1;
     foreach (list[index]) begin
-      if (list[index].due <= 64'(eng_cycle)) begin
+      if (list[index].due <= 64'(eng_cycle) && !stopped[list[index].queue]) begin
         if (oldest)
           return index;
         count++;
@@ -499,7 +525,7 @@
     end
 
     // Write credits
-    index = stalled ? -1 : pick_due_credit(wr_credit_list, fabric_mode == FABRIC_PACED);
+    index = stalled ? -1 : pick_due_credit(wr_credit_list, fabric_mode == FABRIC_PACED, wr_credit_stop);
     if (index >= 0 && credit_hold_queue == int'(wr_credit_list[index].queue) && !wr_credit_held &&
         !credit_hold_release) begin
       wr_credit_held = 1'b1;

@@ -442,6 +442,92 @@
   endtask
 
   // ========================================================================
+  // Staging store
+  // ========================================================================
+  // The store holds 128 lines, one for each 7-bit slot number.
+  localparam int STAGING_LINES = 128;
+
+  function automatic logic [15:0] half_of_queues();
+    logic [15:0] mask;
+    mask = '0;
+    while ($countones(mask) < 8)
+      mask[random_range(0, 15)] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic test_staging();
+    int first;
+    int last;
+    int settled;
+    int previous;
+    int queue;
+    int held;
+    int free;
+    watchdog_ns = 80000.0;
+    fabric_fast();
+    power_up();
+    ring_setup(9, 16'(random32()));
+
+    note("staging store fill");
+    // No write credit comes back, so the engine stages lines until every
+    // slot is taken and then issues no more reads
+    wr_credit_stop = '1;
+    first = model.moves.size();
+    for (int index = 0; index < 20; index++)
+      void'(submit(new_page(random_range(0, 15)), new_page(index % 16)));
+    producer_write(ring_next);
+    engine_start(ring_start);
+    settled  = 0;
+    previous = -1;
+    while (settled < 8) begin
+      eng_cycles(100);
+      settled  = staged_total == previous ? settled + 1 : 0;
+      previous = staged_total;
+    end
+    if (staged_total != STAGING_LINES)
+      fail($sformatf("%0d lines staged with every write credit held back, expected %0d", staged_total,
+                     STAGING_LINES));
+
+    note("staging store turnover");
+    // Write credits return for half of the queues at a time, so lines that
+    // wait for an exhausted queue stand beside slots that turn over. Enough
+    // pages are pending to fill the descriptor store, which then refills a
+    // few descriptors at a time.
+    for (int index = 0; index < 300; index++)
+      void'(submit(new_page(random_range(0, 15)), new_page(random_range(0, 15))));
+    last = model.moves.size() - 1;
+    producer_write(ring_next);
+    for (int round = 0; round < 8; round++) begin
+      wr_credit_stop = half_of_queues();
+      eng_cycles(random_range(800, 1600));
+    end
+    wr_credit_stop = '0;
+    wait_received(first, last, 40000.0);
+    wait_idle();
+    check_records(first, last);
+    note($sformatf("at most %0d lines staged", staged_peak));
+
+    note("window depth");
+    // One page held by its destination queue, 22 pages that wait for it and
+    // an independent page last: a window of at least 24 entries moves the
+    // last page while the first is held
+    queue = random_range(0, 15);
+    first = model.moves.size();
+    held  = submit(new_page(random_range(0, 15)), new_page(queue));
+    for (int index = 0; index < 22; index++)
+      void'(submit(model.moves[held].source, new_page((queue + random_range(1, 15)) % 16)));
+    free = submit(new_page(random_range(0, 15)), new_page((queue + random_range(1, 15)) % 16));
+    wr_credit_stop = 16'(1) << queue;
+    producer_write(ring_next);
+    wait_done(free, 8000.0);
+    if (track_done[held])
+      fail("window depth: the held page finished while its write credits were held back");
+    wr_credit_stop = '0;
+    wait_received(first, free, 40000.0);
+    finish_checks(0, free, free + 1);
+  endtask
+
+  // ========================================================================
   // Registers
   // ========================================================================
   logic [79:0] register_map [0:15];
@@ -1163,6 +1249,7 @@
       "chain":    test_chain();
       "hotdest":  test_hotdest();
       "collide":  test_collide();
+      "staging":  test_staging();
       "stress":   test_stress();
       "regs":     test_regs();
       "latency":  test_latency();
