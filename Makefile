@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 DESIGN      := edgero_pme
-BUILD       := build/$(DESIGN)
+BUILD       ?= build/$(DESIGN)
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS    := flow/config.tcl
 COMMON      := flow/config.tcl flow/common.tcl
@@ -15,7 +15,16 @@ OPENROAD    := openroad -no_init -no_splash -exit
 # Empty keeps the RTL's own value
 WINDOW_ENTRIES ?=
 
-.PHONY: all synth scan floorplan pdn place image early check-floorplan check-floorplan-fails model test clean FORCE
+# Threads of every OpenROAD stage and of the sign-off run
+THREADS     ?= 4
+export THREADS
+export BUILD_DIR := $(BUILD)
+
+# Database that the checks judge, and whether its placement is legal yet
+PLACED      ?= $(BUILD)/place/place.odb
+PLACEMENT   ?= legal
+
+.PHONY: all synth scan floorplan pdn global place image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
 
 all: place
 
@@ -65,7 +74,15 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log | grep -E '^\[ERROR' || true
 	@test $@ -nt $<
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/global/inputs.sha256: $(BUILD)/pdn/pdn.odb flow/global.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/global/global.odb: $(BUILD)/global/inputs.sha256
+	$(OPENROAD) flow/global.tcl 2>&1 | tee $(BUILD)/global/global.log | grep -E '^\[ERROR' || true
+	@test $@ -nt $<
+	@grep -B2 'GPL-1001' $(BUILD)/global/global.log
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/global/global.odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
@@ -77,35 +94,43 @@ synth:     $(BUILD)/synth/synth.v
 scan:      $(BUILD)/scan/scan.odb
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn:       $(BUILD)/pdn/pdn.odb
+global:    $(BUILD)/global/global.odb
 place:     $(BUILD)/place/place.odb
 
 image: $(BUILD)/place/place.odb
-	klayout -b -r flow/image.py -rd def=$(BUILD)/place/place.def -rd png=$(CURDIR)/runs/place.png
+	klayout -b -r flow/image.py -rd def=$(BUILD)/place/place.def -rd report=$(BUILD)/floorplan/floorplan.rpt \
+		-rd png=$(CURDIR)/runs/place.png
 
 # ==========================================================================
 # Checks
 # ==========================================================================
 
-early: $(BUILD)/place/place.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+early: $(PLACED)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/$(DESIGN).early
 
-check-floorplan: $(BUILD)/place/place.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $< $(SETTINGS)
+check-floorplan: $(PLACED)
+	$(OPENROAD) -python scripts/check_floorplan.py $< $(SETTINGS) $(PLACEMENT)
 
 # The bad layout of tests/cases/floorplan_bad must be refused, with each of
 # the faults that it was given.
-check-floorplan-fails: $(BUILD)/place/place.odb
-	@mkdir -p build/flow/floorplan_bad/place
-	PLACED=$< BROKEN=build/flow/floorplan_bad/place/place.odb $(OPENROAD) tests/cases/floorplan_bad/break.tcl \
-		> build/flow/floorplan_bad/break.log 2>&1
-	@mkdir -p build/flow/floorplan_bad/scan && cp $(BUILD)/scan/synth_area.rpt build/flow/floorplan_bad/scan/
-	! $(OPENROAD) -python scripts/check_floorplan.py build/flow/floorplan_bad/place/place.odb tests/cases/floorplan_bad/config.tcl \
-		> build/flow/floorplan_bad/check.log 2>&1
-	@grep FAIL build/flow/floorplan_bad/check.log
+BAD         := $(BUILD)/floorplan_bad
+
+check-floorplan-fails: $(PLACED)
+	@mkdir -p $(BAD)/place $(BAD)/scan
+	PLACED=$< BROKEN=$(BAD)/place/place.odb $(OPENROAD) tests/cases/floorplan_bad/break.tcl > $(BAD)/break.log 2>&1
+	@cp $(BUILD)/scan/synth_area.rpt $(BAD)/scan/
+	! $(OPENROAD) -python scripts/check_floorplan.py $(BAD)/place/place.odb tests/cases/floorplan_bad/config.tcl $(PLACEMENT) \
+		> $(BAD)/check.log 2>&1
+	@grep FAIL $(BAD)/check.log
 	@while read -r finding; do \
-		grep -qF "$$finding" build/flow/floorplan_bad/check.log || { echo "missing: $$finding"; exit 1; }; \
+		grep -qF "$$finding" $(BAD)/check.log || { echo "missing: $$finding"; exit 1; }; \
 	done < tests/cases/floorplan_bad/expected.txt
 	@echo "check_floorplan refused the bad layout as expected"
+
+# CI: the flow through global placement, then the early sign-off and the
+# floorplan checks on that database
+flow-ci:
+	$(MAKE) early check-floorplan check-floorplan-fails PLACED=$(BUILD)/global/global.odb PLACEMENT=global
 
 # ==========================================================================
 # Models and tests

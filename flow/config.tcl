@@ -9,6 +9,9 @@
 set design        edgero_pme
 set platform_dir  /opt/orfs/flow/platforms/asap7
 set threads       4
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
 
 # Inputs with a bound but no input delay
 set async_inputs  {eng_rst_n cxl_rst_n fab_rst_n}
@@ -96,7 +99,9 @@ set region_util_max   0.65
 set macro_halo        2.0
 set min_row_segment   14.0
 set bank_channel      20.0
-set score_channel     18.0
+# At 18.0 um cut_rows left no rows in the scoreboard channel, and 18.3 um
+# keeps rows of 14.256 um there.
+set score_channel     18.3
 set middle_keepout    10.0
 
 # Units by region, for the region extents; cells of other instances are free

@@ -53,8 +53,7 @@ proc size_of {inst} {
     return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
 }
 
-# The descriptor store lies on its side: its height runs along the strip.
-lassign [size_of $desc_store] desc_depth desc_length
+lassign [size_of $desc_store] desc_width desc_height
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 lassign [size_of [lindex $scoreboard 0]] score_width score_height
 
@@ -62,19 +61,31 @@ lassign [size_of [lindex $scoreboard 0]] score_width score_height
 # Outline
 # ==========================================================================
 
-set area [dict create]
-set handle [open $build_dir/scan/synth_area.rpt]
-while {[gets $handle line] >= 0} {
-    dict set area {*}$line
+# Synthesized area by region and by unit, from scan replacement
+proc read_figures {file} {
+    set figures [dict create]
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        dict set figures {*}$line
+    }
+    close $handle
+    return $figures
 }
-close $handle
+
+set area  [read_figures $build_dir/scan/synth_area.rpt]
+set units [read_figures $build_dir/scan/unit_area.rpt]
 
 set cell_area [expr {[dict get $area west] + [dict get $area window] + [dict get $area staging] + [dict get $area free]}]
 set macro_area [dict get $area macro]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set height_at_target [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+# The descriptor store stands upright over the strip's height, with its
+# halo to the north and up to one M4 track of lift, so it sets the height
+# and the utilization falls below the target.
+set height_for_store [snap_up [expr {$desc_height + $track_pitch + $macro_halo}] $row_height]
+set core_height [expr {max($height_at_target, $height_for_store)}]
+set core_width  [snap [expr {$aspect_ratio * $core_height}] $site_width]
 
 # The staging row must clear the middle of the south edge by the keep-out.
 set bank_span [expr {4 * $bank_width + 2 * $bank_channel + 2 * $macro_halo}]
@@ -82,22 +93,18 @@ set fit_width [expr {2 * ($bank_span + $middle_keepout)}]
 note "Outline"
 note "  %-34s %10.1f um2" "synthesized cell area" $cell_area
 note "  %-34s %10.1f um2" "macro area" $macro_area
-note "  %-34s %10.2f" "starting utilization" $start_utilization
-note "  %-34s %10.1f um2" "core area" $core_area
-note "  %-34s %10.3f um" "core height (5:1, rows)" $core_height
-note "  %-34s %10.3f um" "core width" $core_width
+note "  %-34s %10.3f um" "core height at [format %.2f $start_utilization]" $height_at_target
+note "  %-34s %10.3f um" "core height for the store" $height_for_store
+note "  %-34s %10.3f um" "core height (rows)" $core_height
+note "  %-34s %10.3f um" "core width (5:1)" $core_width
 note "  %-34s %10.3f um" "width for banks and keep-out" $fit_width
-
-# A narrower strip cannot hold the bank row east of the keep-out, so it is
-# widened at the same aspect ratio and the utilization falls instead.
 if {$core_width < $fit_width} {
-    set core_width  [snap [expr {ceil($fit_width / $site_width) * $site_width}] $site_width]
-    set core_height [snap [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}] $row_height]
-    note "  %-34s %10.3f um" "core width, widened" $core_width
-    note "  %-34s %10.3f um" "core height, widened" $core_height
+    utl::error FLW 31 "the core is [format %.3f $core_width] um wide, and the bank row needs [format %.3f $fit_width] um"
 }
 set start_actual [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-note "  %-34s %10.3f" "starting utilization reached" $start_actual
+note "  %-34s %10.1f um2" "core area" [expr {$core_width * $core_height}]
+note "  %-34s %10.3f um" "core margin" $core_margin
+note "  %-34s %10.4f" "starting utilization" $start_actual
 
 # The margin keeps the outer rails' vias inside the die.
 set die_width  [expr {$core_width + 2 * $core_margin}]
@@ -111,32 +118,41 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macro placement
 # ==========================================================================
 
-# Lower left corner of the turned macro at x, y from the core's corner.
-# An upright macro then moves up (or down, at the north edge) by less than
-# a track, so that its M4 pins lie on the M4 tracks that reach them.
+# Lower left corner of the macro at x, y from the core's corner. The macro
+# then moves up (or down, at the north edge) by less than a track, so that
+# its M4 pins lie on the M4 tracks that reach them.
 proc place {inst x y orient {toward up}} {
     $inst setOrient $orient
     $inst setLocation [expr {round(($x + $::core_margin) * $::dbu)}] [expr {round(($y + $::core_margin) * $::dbu)}]
-    if {$orient in {R0 MY MX R180}} {
-        set pin [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
-            expr {[$iterm getSigType] eq "SIGNAL" ? $iterm : ""}
-        }] ""] 0] getBBox]
-        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set pitch [expr {round($::track_pitch * $::dbu)}]
-        set offset [expr {round($::track_offset * $::dbu)}]
-        set shift [expr {(($offset - $centre) % $pitch + $pitch) % $pitch}]
-        if {$toward eq "down" && $shift} {
-            set shift [expr {$shift - $pitch}]
-        }
-        lassign [$inst getLocation] lx ly
-        $inst setLocation $lx [expr {$ly + $shift}]
+    set pin [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+        expr {[$iterm getSigType] eq "SIGNAL" ? $iterm : ""}
+    }] ""] 0] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set pitch [expr {round($::track_pitch * $::dbu)}]
+    set offset [expr {round($::track_offset * $::dbu)}]
+    set shift [expr {(($offset - $centre) % $pitch + $pitch) % $pitch}]
+    if {$toward eq "down" && $shift} {
+        set shift [expr {$shift - $pitch}]
     }
+    lassign [$inst getLocation] lx ly
+    $inst setLocation $lx [expr {$ly + $shift}]
     $inst setPlacementStatus FIRM
 }
 
-# Descriptor store along the south edge at the west end, turned a quarter
-# so that it fits the strip and its pins face the logic above.
-place $desc_store 0 0 R270
+# The AHB pins on the west end reach pme_regs in a band west of the
+# descriptor store, because the store blocks M1 to M4 over the strip's
+# height. The band holds pme_regs within the region limit and is never
+# narrower than a row segment that takes taps. cut_rows removed a segment
+# of 261 sites (14.094 um) and kept one of 262, so the band carries two
+# sites over the minimum.
+set regs_band [snap_up [expr {max([dict get $units u_regs] / $region_util_max / $core_height, $min_row_segment)}] $site_width]
+set regs_band [expr {$regs_band + 2 * $site_width}]
+set desc_x [expr {$regs_band + $macro_halo}]
+set desc_east [expr {$desc_x + $desc_width}]
+
+# Descriptor store upright and flush with the south edge, mirrored so that
+# its pins face east toward fetch
+place $desc_store $desc_x 0 MY
 
 # Staging banks flush with the south edge and the east end. Each pair is
 # mirrored so that both banks' pins face the channel between them.
@@ -148,14 +164,13 @@ foreach {left right} $banks {
     set x [expr {$x + 2 * $bank_width + $bank_channel + 2 * $macro_halo}]
 }
 
-set score_span [expr {2 * $score_width + $score_channel}]
-
 # ==========================================================================
 # Regions
 # ==========================================================================
 
 # Blocked area of a macro group: macros, halos and channels
-set desc_blocked  [expr {($desc_length + $macro_halo) * ($desc_depth + $macro_halo)}]
+set score_span    [expr {2 * $score_width + $score_channel}]
+set desc_blocked  [expr {($desc_width + 2 * $macro_halo) * $core_height}]
 set score_blocked [expr {($score_span + 2 * $macro_halo) * ($score_height + $macro_halo)}]
 set bank_blocked  [expr {($bank_span) * ($bank_height + $macro_halo)}]
 set west_blocked  [expr {$desc_blocked + $score_blocked}]
@@ -168,16 +183,26 @@ set balanced     [expr {$region_cells / $free_total}]
 set stage_start  [expr {$core_width - ([dict get $area staging] / $balanced + $bank_blocked) / $core_height}]
 set stage_start  [snap_down [expr {min($stage_start, $bank_x - $macro_halo)}] $site_width]
 
+# Rows between the store's halo and the scoreboard's are at least one
+# segment long, so the west region is at least wide enough for that.
+set score_min_x  [expr {$desc_east + 2 * $macro_halo + $min_row_segment}]
 set west_cells   [expr {[dict get $area west] + [dict get $area window]}]
 set balanced     [expr {$west_cells / ($stage_start * $core_height - $west_blocked)}]
 set west_end     [expr {([dict get $area west] / $balanced + $west_blocked) / $core_height}]
-set west_end     [expr {max([snap_down $west_end $site_width], [snap_up [expr {$desc_length + $macro_halo}] $site_width])}]
+set west_end     [expr {max([snap_down $west_end $site_width], [snap_up [expr {$score_min_x + $score_span + $macro_halo}] $site_width])}]
 
-# Scoreboard flush with the north edge in the middle of the west region,
-# pins facing the channel between
-set score_x [expr {max(($west_end - $score_span) / 2, $min_row_segment + $macro_halo)}]
+# Scoreboard flush with the north edge, centred in the west region east of
+# the store, pins facing the channel between
+set score_x [expr {max(($desc_east + $macro_halo + $west_end - $score_span) / 2, $score_min_x)}]
 place [lindex $scoreboard 0] $score_x [expr {$core_height - $score_height}] MY down
 place [lindex $scoreboard 1] [expr {$score_x + $score_width + $score_channel}] [expr {$core_height - $score_height}] R0 down
+
+note ""
+note "Descriptor store"
+note "  %-34s %10.1f um2" "pme_regs cell area" [dict get $units u_regs]
+note "  %-34s %10.3f um" "register band west of the store" $regs_band
+note "  %-34s %10.3f" "register band utilization" [expr {[dict get $units u_regs] / ($regs_band * $core_height)}]
+note "  %-34s %10.3f um" "store west edge" $desc_x
 
 set extents [dict create \
     west    [list 0 $west_end $west_blocked] \
@@ -227,6 +252,17 @@ foreach {region prefixes} $regions {
 
 # Rows beside a macro shorter than the minimum get no tap, so they go.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_segment
+
+set band_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] <= [[$desc_store getBBox] xMin]} {
+        incr band_rows
+    }
+}
+note "  %-34s %10d" "rows in the register band" $band_rows
+if {$band_rows * $row_height < $desc_height} {
+    utl::error FLW 36 "the register band has $band_rows rows"
+}
 
 # Channel between two macros that face each other, over their height
 proc limit_density {left right} {
@@ -371,7 +407,7 @@ proc pin_side {inst} {
 
 note ""
 note "Macros"
-foreach {inst side} [list $desc_store north {*}[concat {*}[lmap {left right} $banks { list $left east $right west }]] \
+foreach {inst side} [list $desc_store east {*}[concat {*}[lmap {left right} $banks { list $left east $right west }]] \
         [lindex $scoreboard 0] east [lindex $scoreboard 1] west] {
     set box [$inst getBBox]
     set found [pin_side $inst]

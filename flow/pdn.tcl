@@ -37,26 +37,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ==========================================================================
-# Macro grids
+# Macro grid
 # ==========================================================================
 
-# Upright macros have their supply rails on M4 running east-west, which
-# dense M5 straps cross.
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
+# Every macro stands upright, with its supply rails on M4 running
+# east-west, which dense M5 straps cross.
+define_pdn_grid -name macro -voltage_domains CORE -macro \
     -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -default
-add_pdn_stripe -grid macro_upright -layer M5 -width 0.120 -pitch $macro_strap_pitch -offset 0.5 \
+add_pdn_stripe -grid macro -layer M5 -width 0.120 -pitch $macro_strap_pitch -offset 0.5 \
     -spacing [expr {$macro_strap_pitch / 2 - 0.120}]
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-add_pdn_connect -grid macro_upright -layers {M5 M6}
-
-# On the turned descriptor store the M4 rails run north-south, parallel to
-# M5, so M6 straps cross them and join them through stacked vias.
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -halo [lrepeat 4 $macro_halo] -default
-add_pdn_stripe -grid macro_turned -layer M6 -width 0.288 -pitch $macro_strap_pitch -offset 0.5 \
-    -spacing [expr {$macro_strap_pitch / 2 - 0.288}]
-add_pdn_connect -grid macro_turned -layers {M4 M6}
-add_pdn_connect -grid macro_turned -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
 

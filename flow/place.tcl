@@ -1,53 +1,21 @@
 # ==========================================================================
-# place.tcl   Timing-driven placement and repair at the slow corner
+# place.tcl   Repair and detailed placement at the slow corner
 # ==========================================================================
 
 source flow/common.tcl
 
-read_db $build_dir/pdn/pdn.odb
+read_db $build_dir/global/global.odb
 read_libs
 set_rc
 
 # Clocks stay ideal until the tree is built.
 read_constraints constraints/func.sdc
-require_constrained
 
 set out_dir [stage_dir place]
+set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# ==========================================================================
-# Global placement
-# ==========================================================================
-
-# Synthesis buffers go, so that the placer sees the logic and repair
-# buffers the placed nets afresh.
-remove_buffers
-buffer_ports -inputs -outputs
-
-# The placer takes a region as a fence that no other cell may enter, and it
-# diverged with the units held to theirs (runs/place_regions.rst). The
-# regions stay a floorplan figure, and the units reach them by their pins
-# and macros.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
-global_placement -timing_driven -density $place_density
-
-# The legalizer takes a partial blockage as a full one, so the channel
-# limits turn soft once global placement has used them.
-foreach blockage [$block getBlockages] {
-    $blockage setSoft
-}
-write_db $out_dir/global.odb
 estimate_parasitics -placement
 
 # ==========================================================================

@@ -31,21 +31,33 @@ proc region_of {name} {
 }
 
 set area [dict create west 0.0 window 0.0 staging 0.0 free 0.0 macro 0.0]
+set unit_area [dict create]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set um2 [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         dict set area macro [expr {[dict get $area macro] + $um2}]
-    } else {
-        set region [region_of [$inst getName]]
-        dict set area $region [expr {[dict get $area $region] + $um2}]
+        continue
     }
+    set region [region_of [$inst getName]]
+    dict set area $region [expr {[dict get $area $region] + $um2}]
+    set unit [lindex [split [$inst getName] .] 0]
+    if {![dict exists $unit_area $unit]} {
+        dict set unit_area $unit 0.0
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $um2}]
 }
 
 set handle [open $out_dir/synth_area.rpt w]
 dict for {region um2} $area {
     puts $handle [format "%-10s %12.2f" $region $um2]
+}
+close $handle
+
+set handle [open $out_dir/unit_area.rpt w]
+foreach unit [lsort [dict keys $unit_area]] {
+    puts $handle [format "%-24s %12.2f" $unit [dict get $unit_area $unit]]
 }
 close $handle
 

@@ -93,18 +93,22 @@ module pme_fetch (
     // ======================================================================
 
     logic [13:0] ring_mask;
-    logic [13:0] ring_line;
-    logic [15:0] pending;
     logic [8:0]  stored;
     logic [8:0]  room;
     logic [2:0]  line_room;
+    logic        pending_short;
     logic [2:0]  pending_room;
+    logic        room_short;
     logic [2:0]  take_count;
+    logic [15:0] line_end;
+    logic [15:0] store_end;
+    logic [15:0] take_end;
     logic        request_wanted;
     logic        granted;
 
     logic [1:0]  request_first;
     logic [2:0]  request_count;
+    logic [15:0] request_end;
 
     logic [1:0]  line_allocated;
     logic        alloc_line;
@@ -116,19 +120,27 @@ module pme_fetch (
         end
     end
 
-    assign ring_line = fetch_index[15:2] & ring_mask;
-    assign pending   = cfg_producer - fetch_index;
     assign stored    = fetch_index[8:0] - head[8:0];
     assign room      = 9'd256 - stored;
     assign line_room = 3'd4 - {1'b0, fetch_index[1:0]};
 
+    // Fewer descriptors pending than the line holds exactly when the
+    // producer index lies in the same line, at or after the fetch index.
+    assign pending_short = cfg_producer[15:2] == fetch_index[15:2] && cfg_producer[1:0] >= fetch_index[1:0];
+
     // smallest of line room, pending count and store room
-    assign pending_room = pending[15:3] == '0 && pending[2:0] < line_room ? pending[2:0] : line_room;
-    assign take_count   = room[8:3] == '0 && room[2:0] < pending_room ? room[2:0] : pending_room;
+    assign pending_room = pending_short ? {1'b0, cfg_producer[1:0] - fetch_index[1:0]} : line_room;
+    assign room_short   = room[8:3] == '0 && room[2:0] < pending_room;
+    assign take_count   = room_short ? room[2:0] : pending_room;
+
+    // Index after the request, by the same choice as the count
+    assign line_end  = {fetch_index[15:2] + 14'd1, 2'b00};
+    assign store_end = {head[15:8] + 8'd1, head[7:0]};
+    assign take_end  = room_short ? store_end : (pending_short ? cfg_producer : line_end);
 
     assign granted        = drd_valid && drd_grant;
     assign request_wanted = fetch_on && cfg_enable && !granted
-        && pending != 16'd0 && room != 9'd0 && !line_allocated[alloc_line];
+        && cfg_producer != fetch_index && room != 9'd0 && !line_allocated[alloc_line];
 
     always_ff @(posedge gclk) begin
         if (reset) begin
@@ -139,22 +151,78 @@ module pme_fetch (
     end
 
     always_ff @(posedge gclk) begin
-        drd_addr      <= cfg_ring_base + 46'(ring_line);
         request_first <= fetch_index[1:0];
         request_count <= take_count;
+        request_end   <= take_end;
     end
 
-    assign drd_tag = {1'b1, 6'd0, alloc_line};
-
+    // The grant only selects the registered end index. The fetch index
+    // cannot change between the request and its grant, because a grant,
+    // a start or a reset leaves no request in the next cycle.
     always_ff @(posedge gclk) begin
         if (reset) begin
             fetch_index <= 16'd0;
         end else if (start_fire) begin
             fetch_index <= cfg_start;
         end else if (granted) begin
-            fetch_index <= fetch_index + 16'(request_count);
+            fetch_index <= request_end;
         end
     end
+
+    // ======================================================================
+    // Descriptor read address
+    // ======================================================================
+
+    // The address is formed in two cycles so that no carry runs through
+    // more than 16 bits in one. The low sum is formed for each index that
+    // the next cycle can hold, and the start and the grant only choose one,
+    // so a read can still stand two cycles after the last. The choice is an
+    // AND-OR to keep synthesis from sharing one adder behind the late grant.
+    //
+    // Both stages use the base of the first cycle and the mask of the cycle
+    // before, as if those settings had been forwarded one or two cycles
+    // later. Forwards are many cycles apart, so an address never mixes two
+    // settings. The first stage is on the ungated clock because the settings
+    // can change while this region is gated.
+    logic [13:0] ring_mask_held;
+    logic [31:0] base_high;
+    logic [16:0] base_middle_next;
+    logic [14:0] sum_stay;
+    logic [14:0] sum_start;
+    logic [14:0] sum_grant;
+    logic        take_start;
+    logic        take_grant;
+    logic        take_stay;
+    logic [14:0] line_sum;
+    logic [15:0] base_top_next;
+
+    assign sum_stay   = {1'b0, cfg_ring_base[13:0]} + {1'b0, fetch_index[15:2] & ring_mask_held};
+    assign sum_start  = {1'b0, cfg_ring_base[13:0]} + {1'b0, cfg_start[15:2] & ring_mask_held};
+    assign sum_grant  = {1'b0, cfg_ring_base[13:0]} + {1'b0, request_end[15:2] & ring_mask_held};
+    assign take_start = start_fire;
+    assign take_grant = granted && running;
+    assign take_stay  = !take_start && !take_grant;
+
+    always_ff @(posedge clk) begin
+        ring_mask_held   <= ring_mask;
+        base_high        <= cfg_ring_base[45:14];
+        base_middle_next <= {1'b0, cfg_ring_base[29:14]} + 17'd1;
+        line_sum         <= ({15{take_start}} & sum_start)
+                          | ({15{take_grant}} & sum_grant)
+                          | ({15{take_stay}} & sum_stay);
+    end
+
+    assign base_top_next = base_high[31:16] + 16'(base_middle_next[16]);
+
+    always_ff @(posedge gclk) begin
+        if (line_sum[14]) begin
+            drd_addr <= {base_top_next, base_middle_next[15:0], line_sum[13:0]};
+        end else begin
+            drd_addr <= {base_high, line_sum[13:0]};
+        end
+    end
+
+    assign drd_tag = {1'b1, 6'd0, alloc_line};
 
     // ======================================================================
     // Landing buffer

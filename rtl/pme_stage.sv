@@ -45,7 +45,7 @@ module pme_stage #(
 
   localparam int ENTRY_BITS = $clog2(WINDOW_ENTRIES);
 
-  // lowest set bit as one-hot, looked up in groups of four rows
+  // lowest set bit as one-hot, searched in groups of four
   function automatic logic [31:0] first_set(input logic [31:0] vector);
     logic [7:0] group_any;
     logic       seen;
@@ -58,6 +58,28 @@ module pme_stage #(
         seen = seen || vector[4 * group + offset];
       end
     end
+  endfunction
+
+  // Round robin over 32 rows. The rows above the last pick are placed in
+  // front of all rows, and one lowest-set-bit search covers both copies.
+  function automatic logic [31:0] round_robin(input logic [31:0] request,
+                                              input logic [31:0] above);
+    logic [63:0] doubled;
+    logic [15:0] group_any;
+    logic [63:0] one_hot;
+    logic        seen;
+    doubled = {request, request & above};
+    for (int group = 0; group < 16; group++)
+      group_any[group] = |doubled[4 * group +: 4];
+    for (int group = 0; group < 16; group++) begin
+      seen = |(group_any & ((16'd1 << group) - 16'd1));
+      for (int offset = 0; offset < 4; offset++) begin
+        one_hot[4 * group + offset] = doubled[4 * group + offset] && !seen;
+        seen = seen || doubled[4 * group + offset];
+      end
+    end
+    for (int row = 0; row < 32; row++)
+      round_robin[row] = one_hot[row] || one_hot[row + 32];
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] one_hot);
@@ -175,37 +197,42 @@ module pme_stage #(
     credit_return_queue <= mem_wr_crd_queue;
   end
 
-  logic [2:0]  credit_count [16];
-  logic [2:0]  credit_count_next [16];
-  logic [15:0] credit_avail_next;
-  logic        credit_out;
-  logic        pick_fire;
-  logic [3:0]  pick_queue;
+  // The credit of a pick is taken one cycle after the pick, from the drain
+  // registers, to keep the pick decision off the counters. A pick cannot
+  // follow in that cycle, so no pick sees the late count. drain_exhausts is
+  // registered with the pick and marks a pick that takes the last credit of
+  // its queue.
+  logic                  read_valid;
+  logic [6:0]            read_slot;
+  logic                  read_beat;
+  logic [ENTRY_BITS-1:0] drain_entry;
+  logic [5:0]            drain_line;
+  logic [3:0]            drain_queue;
+  logic                  drain_new;
+  logic                  drain_exhausts;
+  logic [2:0]            credit_count [16];
+  logic                  credit_out;
 
-  always_comb begin
-    credit_out = 1'b0;
-    for (int queue = 0; queue < 16; queue++) begin
-      credit_count_next[queue] = credit_count[queue];
-      if (credit_return_valid && credit_return_queue == 4'(queue)
-          && !(pick_fire && pick_queue == 4'(queue)))
-        credit_count_next[queue] = credit_count[queue] + 3'd1;
-      else if (pick_fire && pick_queue == 4'(queue)
-               && !(credit_return_valid && credit_return_queue == 4'(queue)))
-        credit_count_next[queue] = credit_count[queue] - 3'd1;
-
-      credit_avail_next[queue] = credit_count_next[queue] != 3'd0;
-      if (credit_count[queue] != 3'd4)
-        credit_out = 1'b1;
-    end
-  end
+  assign drain_new = read_valid && !read_beat;
 
   always_ff @(posedge gclk) begin
     for (int queue = 0; queue < 16; queue++) begin
       if (reset)
         credit_count[queue] <= 3'd4;
-      else
-        credit_count[queue] <= credit_count_next[queue];
+      else if (credit_return_valid && credit_return_queue == 4'(queue)
+               && !(drain_new && drain_queue == 4'(queue)))
+        credit_count[queue] <= credit_count[queue] + 3'd1;
+      else if (drain_new && drain_queue == 4'(queue)
+               && !(credit_return_valid && credit_return_queue == 4'(queue)))
+        credit_count[queue] <= credit_count[queue] - 3'd1;
     end
+  end
+
+  always_comb begin
+    credit_out = 1'b0;
+    for (int queue = 0; queue < 16; queue++)
+      if (credit_count[queue] != 3'd4)
+        credit_out = 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -215,32 +242,31 @@ module pme_stage #(
   logic [127:0]          slot_busy;
   logic [127:0]          landed_beat0;
   logic [127:0]          landed_beat1;
+  logic [127:0]          drain_clear;
   logic [ENTRY_BITS-1:0] slot_entry [128];
   logic [5:0]            slot_line [128];
   logic [3:0]            slot_queue [128];
 
   logic                  offer_valid;
   logic [6:0]            offer_slot;
-  logic                  read_valid;
-  logic [6:0]            read_slot;
-  logic                  read_beat;
+  logic                  pick_fire;
   logic                  release_now;
-  logic [6:0]            pick_slot;
+
+  logic [127:0]          landed_set0;
+  logic [127:0]          landed_set1;
 
   assign release_now = read_valid && read_beat;
 
-  // occupied slots, counted to keep a 128-input OR off the gate enable
-  logic [7:0] occupied_slots;
-
-  always_ff @(posedge gclk) begin
-    if (reset)
-      occupied_slots <= '0;
-    else if (rd_issue && !release_now)
-      occupied_slots <= occupied_slots + 8'd1;
-    else if (release_now && !rd_issue)
-      occupied_slots <= occupied_slots - 8'd1;
+  always_comb begin
+    landed_set0 = '0;
+    landed_set1 = '0;
+    if (bank_in_valid && !bank_in_beat)
+      landed_set0[bank_in_slot] = 1'b1;
+    if (bank_in_valid && bank_in_beat)
+      landed_set1[bank_in_slot] = 1'b1;
   end
 
+  // a slot never lands a beat in the cycle that it is picked
   always_ff @(posedge gclk) begin
     if (reset) begin
       slot_busy    <= '0;
@@ -252,14 +278,8 @@ module pme_stage #(
       if (release_now)
         slot_busy[read_slot] <= 1'b0;
 
-      if (bank_in_valid && !bank_in_beat)
-        landed_beat0[bank_in_slot] <= 1'b1;
-      if (bank_in_valid && bank_in_beat)
-        landed_beat1[bank_in_slot] <= 1'b1;
-      if (pick_fire) begin
-        landed_beat0[pick_slot] <= 1'b0;
-        landed_beat1[pick_slot] <= 1'b0;
-      end
+      landed_beat0 <= (landed_beat0 | landed_set0) & ~drain_clear;
+      landed_beat1 <= (landed_beat1 | landed_set1) & ~drain_clear;
     end
   end
 
@@ -273,18 +293,32 @@ module pme_stage #(
     end
   end
 
-  // Each slot keeps a copy of "destination queue holds a credit" that steers
-  // the candidate search, so the search needs no 16:1 multiplexer per slot.
-  // A credit return sets the copies of its queue. A pick that takes the last
-  // credit clears them one cycle later from a register. The pick checks the
-  // candidate's queue against the counters again, so a stale copy only costs
-  // that bank one pick.
+  // occupied slots, counted to keep a 128-input OR off the gate enable
+  logic [7:0] occupied_slots;
+
+  always_ff @(posedge gclk) begin
+    if (reset)
+      occupied_slots <= '0;
+    else if (rd_issue && !release_now)
+      occupied_slots <= occupied_slots + 8'd1;
+    else if (release_now && !rd_issue)
+      occupied_slots <= occupied_slots - 8'd1;
+  end
+
+  // Each slot keeps a copy of "destination queue holds a credit", so the
+  // drain search needs no 16:1 multiplexer per slot. A credit return sets the
+  // copies of its queue. A pick that takes the last credit of its queue
+  // clears them in the following cycle, and the search masks them in that
+  // cycle with the same compare.
   logic [127:0] slot_credit;
   logic [127:0] slot_hit_return;
   logic [127:0] slot_hit_exhaust;
   logic [15:0]  credit_avail_take;
-  logic         exhaust_valid;
-  logic [3:0]   exhaust_queue;
+  logic         take_exhausted;
+
+  // a return in the cycle after the pick keeps the queue's credit
+  assign take_exhausted = drain_exhausts && rd_issue_queue == drain_queue
+                          && !(credit_return_valid && credit_return_queue == drain_queue);
 
   always_comb begin
     for (int queue = 0; queue < 16; queue++)
@@ -293,30 +327,19 @@ module pme_stage #(
 
     for (int slot = 0; slot < 128; slot++) begin
       slot_hit_return[slot]  = credit_return_valid && slot_queue[slot] == credit_return_queue;
-      slot_hit_exhaust[slot] = exhaust_valid && slot_queue[slot] == exhaust_queue;
+      slot_hit_exhaust[slot] = drain_exhausts && slot_queue[slot] == drain_queue;
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int slot = 0; slot < 128; slot++) begin
       if (rd_issue && offer_slot == 7'(slot))
-        slot_credit[slot] <= credit_avail_take[rd_issue_queue];
+        slot_credit[slot] <= credit_avail_take[rd_issue_queue] && !take_exhausted;
       else if (slot_hit_return[slot])
         slot_credit[slot] <= 1'b1;
       else if (slot_hit_exhaust[slot])
         slot_credit[slot] <= 1'b0;
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (reset)
-      exhaust_valid <= 1'b0;
-    else
-      exhaust_valid <= pick_fire && !credit_avail_next[pick_queue];
-  end
-
-  always_ff @(posedge gclk) begin
-    exhaust_queue <= pick_queue;
   end
 
   // --------------------------------------------------------------------------
@@ -377,25 +400,21 @@ module pme_stage #(
   assign slot_id    = offer_slot;
 
   // --------------------------------------------------------------------------
-  // Drain candidates
+  // Drain search
   // --------------------------------------------------------------------------
 
-  // One candidate per bank is registered every cycle, as a one-hot row with
-  // its destination queue. A pick blocks the next cycle's pick, so the
-  // candidates that a pick uses were searched after the previous pick had
-  // changed the slot state and the credit copies.
-  logic [127:0]          slot_ready;
-  logic [31:0]           bank_request [4];
-  logic [31:0]           bank_request_late [4];
-  logic [31:0]           bank_pick [4];
-  logic [3:0]            bank_found;
-  logic [3:0]            bank_next_queue [4];
-  logic [4:0]            last_row [4];
-
-  logic [3:0]            candidate_valid;
-  logic [31:0]           candidate_pick [4];
-  logic [4:0]            candidate_row [4];
-  logic [3:0]            candidate_queue [4];
+  // One candidate per bank is registered every cycle as a one-hot row. A
+  // pick blocks the next cycle's pick, so the candidates that a pick uses
+  // were searched after the previous pick had changed the slot state, and
+  // with that pick's credit masked.
+  logic [127:0] slot_ready;
+  logic [31:0]  bank_request [4];
+  logic [31:0]  bank_above [4];
+  logic [31:0]  bank_pick [4];
+  logic [3:0]   bank_found;
+  logic [4:0]   last_row [4];
+  logic [3:0]   candidate_valid;
+  logic [31:0]  candidate_pick [4];
 
   always_comb begin
     for (int slot = 0; slot < 128; slot++)
@@ -404,22 +423,11 @@ module pme_stage #(
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int row = 0; row < 32; row++) begin
-        bank_request[bank][row]      = slot_ready[4 * row + bank];
-        bank_request_late[bank][row] = slot_ready[4 * row + bank]
-                                       && 5'(row) > last_row[bank];
+        bank_request[bank][row] = slot_ready[4 * row + bank];
+        bank_above[bank][row]   = 5'(row) > last_row[bank];
       end
       bank_found[bank] = |bank_request[bank];
-
-      // round robin within a bank, rows after the last pick first
-      if (|bank_request_late[bank])
-        bank_pick[bank] = first_set(bank_request_late[bank]);
-      else
-        bank_pick[bank] = first_set(bank_request[bank]);
-
-      bank_next_queue[bank] = '0;
-      for (int row = 0; row < 32; row++)
-        if (bank_pick[bank][row])
-          bank_next_queue[bank] = bank_next_queue[bank] | slot_queue[4 * row + bank];
+      bank_pick[bank]  = round_robin(bank_request[bank], bank_above[bank]);
     end
   end
 
@@ -431,11 +439,8 @@ module pme_stage #(
   end
 
   always_ff @(posedge gclk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      candidate_pick[bank]  <= bank_pick[bank];
-      candidate_row[bank]   <= encode(bank_pick[bank]);
-      candidate_queue[bank] <= bank_next_queue[bank];
-    end
+    for (int bank = 0; bank < 4; bank++)
+      candidate_pick[bank] <= bank_pick[bank];
   end
 
   // --------------------------------------------------------------------------
@@ -446,14 +451,19 @@ module pme_stage #(
   // the channel register writes at the end of P+1 and the beat in the return
   // register at the end of P+2, so both banks are skipped. The bank input
   // beat writes at the end of P and cannot collide.
-  logic [3:0] bank_clear;
-  logic [3:0] bank_eligible;
-  logic       pick_any;
-  logic [1:0] pick_bank;
-  logic [1:0] pick_scan;
-  logic [1:0] last_bank;
-  logic [1:0] return_bank;
-  logic [1:0] channel_bank;
+  logic [3:0]            bank_clear;
+  logic [3:0]            bank_eligible;
+  logic [4:0]            candidate_row [4];
+  logic [ENTRY_BITS-1:0] candidate_entry [4];
+  logic [5:0]            candidate_line [4];
+  logic [3:0]            candidate_queue [4];
+  logic [3:0]            candidate_last;
+  logic                  pick_any;
+  logic [1:0]            pick_bank;
+  logic [1:0]            pick_scan;
+  logic [1:0]            last_bank;
+  logic [1:0]            return_bank;
+  logic [1:0]            channel_bank;
 
   assign return_bank  = return_tag[1:0];
   assign channel_bank = channel_slot[1:0];
@@ -463,6 +473,22 @@ module pme_stage #(
       bank_clear[bank] = !(return_valid && return_bank == 2'(bank))
                          && !(channel_valid && channel_bank == 2'(bank));
       bank_eligible[bank] = candidate_valid[bank] && bank_clear[bank];
+
+      // candidate metadata
+      candidate_row[bank]   = encode(candidate_pick[bank]);
+      candidate_entry[bank] = '0;
+      candidate_line[bank]  = '0;
+      candidate_queue[bank] = '0;
+      for (int row = 0; row < 32; row++) begin
+        if (candidate_pick[bank][row]) begin
+          candidate_entry[bank] = candidate_entry[bank] | slot_entry[4 * row + bank];
+          candidate_line[bank]  = candidate_line[bank] | slot_line[4 * row + bank];
+          candidate_queue[bank] = candidate_queue[bank] | slot_queue[4 * row + bank];
+        end
+      end
+      candidate_last[bank] = credit_count[candidate_queue[bank]] == 3'd1
+                             && !(credit_return_valid
+                                  && credit_return_queue == candidate_queue[bank]);
     end
 
     pick_any  = 1'b0;
@@ -476,9 +502,11 @@ module pme_stage #(
       end
     end
 
-    pick_fire  = pick_any && !(read_valid && !read_beat);
-    pick_slot  = {candidate_row[pick_bank], pick_bank};
-    pick_queue = candidate_queue[pick_bank];
+    pick_fire = pick_any && !drain_new;
+
+    for (int slot = 0; slot < 128; slot++)
+      drain_clear[slot] = pick_fire && pick_bank == 2'(slot % 4)
+                          && candidate_pick[slot % 4][slot / 4];
   end
 
   always_ff @(posedge gclk) begin
@@ -496,41 +524,25 @@ module pme_stage #(
   // Bank reads and write request
   // --------------------------------------------------------------------------
 
-  logic [ENTRY_BITS-1:0] drain_entry;
-  logic [5:0]            drain_line;
-  logic [3:0]            drain_queue;
-  logic [5:0]            drain_entry_wide;
-  logic [ENTRY_BITS-1:0] pick_entry;
-  logic [5:0]            pick_line;
-
-  // metadata of the picked slot, read with the one-hot row of its bank
-  always_comb begin
-    pick_entry = '0;
-    pick_line  = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < 32; row++) begin
-        if (pick_bank == 2'(bank) && candidate_pick[bank][row]) begin
-          pick_entry = pick_entry | slot_entry[4 * row + bank];
-          pick_line  = pick_line | slot_line[4 * row + bank];
-        end
-      end
-    end
-  end
+  logic [5:0] drain_entry_wide;
 
   always_ff @(posedge gclk) begin
-    if (reset)
-      read_valid <= 1'b0;
-    else
-      read_valid <= pick_fire || (read_valid && !read_beat);
+    if (reset) begin
+      read_valid     <= 1'b0;
+      drain_exhausts <= 1'b0;
+    end else begin
+      read_valid     <= pick_fire || drain_new;
+      drain_exhausts <= pick_fire && candidate_last[pick_bank];
+    end
   end
 
   always_ff @(posedge gclk) begin
     read_beat <= !pick_fire;
     if (pick_fire) begin
-      read_slot   <= pick_slot;
-      drain_entry <= pick_entry;
-      drain_line  <= pick_line;
-      drain_queue <= pick_queue;
+      read_slot   <= {candidate_row[pick_bank], pick_bank};
+      drain_entry <= candidate_entry[pick_bank];
+      drain_line  <= candidate_line[pick_bank];
+      drain_queue <= candidate_queue[pick_bank];
     end
   end
 
@@ -546,7 +558,7 @@ module pme_stage #(
       mem_wr_req_valid <= 1'b0;
       slot_release     <= 1'b0;
     end else begin
-      mem_wr_req_valid <= read_valid && !read_beat;
+      mem_wr_req_valid <= drain_new;
       slot_release     <= release_now;
     end
   end
@@ -612,10 +624,10 @@ module pme_stage #(
   // Busy
   // --------------------------------------------------------------------------
 
+  // A write holds its credit from the pick until the fabric returns it, which
+  // is after the request, so credit_out also covers the write data beats.
   assign stage_busy = outstanding_beats != '0
                       || occupied_slots != '0
-                      || credit_out
-                      || drain_data_valid
-                      || mem_wr_dat_valid;
+                      || credit_out;
 
 endmodule

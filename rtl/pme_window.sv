@@ -67,7 +67,7 @@ module pme_window #(
     logic [6:0]                entry_lines       [WINDOW_ENTRIES];
     logic [PAIRS-1:0]          entry_older;
 
-    logic [2:0]                credit_count      [16];
+    logic [3:0]                credit_level      [16];
     logic [4:0]                slot_count        [16];
 
     logic                      credit_return_valid;
@@ -103,15 +103,6 @@ module pme_window #(
         end
     end
 
-    // lowest free entry
-    always_comb begin
-        free_seen = 1'b0;
-        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
-            free_select[i] = !entry_valid[i] && !free_seen;
-            free_seen      = free_seen || !entry_valid[i];
-        end
-    end
-
     always_comb begin
         admit_entry = '0;
         for (int i = 0; i < WINDOW_ENTRIES; i++) begin
@@ -124,6 +115,43 @@ module pme_window #(
     assign admit       = running && admit_ready && cand_valid && free_seen;
     assign admit_valid = admit;
     assign cand_take   = admit;
+
+    // ======================================================================
+    // Next free entry
+    // ======================================================================
+
+    // The lowest free entry is registered, so that admission needs no search.
+    // It is found from the valid bits of the next cycle, and both searches
+    // run ahead of admit, which only chooses one.
+    function automatic logic [WINDOW_ENTRIES-1:0] lowest(input logic [WINDOW_ENTRIES-1:0] vector);
+        logic [WINDOW_ENTRIES-1:0] seen;
+
+        // log-depth prefix OR
+        seen = vector;
+        for (int span = 1; span < WINDOW_ENTRIES; span = span * 2) begin
+            seen = seen | (seen << span);
+        end
+        return vector & ~(seen << 1);
+    endfunction
+
+    logic [WINDOW_ENTRIES-1:0] free_kept;
+    logic [WINDOW_ENTRIES-1:0] free_taken;
+
+    assign free_kept  = ~(entry_valid & ~retire_hit);
+    assign free_taken = free_kept & ~free_select;
+
+    always_ff @(posedge gclk) begin
+        if (reset) begin
+            free_select <= WINDOW_ENTRIES'(1);
+            free_seen   <= 1'b1;
+        end else if (admit) begin
+            free_select <= lowest(free_taken);
+            free_seen   <= |free_taken;
+        end else begin
+            free_select <= lowest(free_kept);
+            free_seen   <= |free_kept;
+        end
+    end
 
     // ======================================================================
     // Entry update
@@ -186,7 +214,8 @@ module pme_window #(
     // for a held pick, whether or not one is held. A waiting descriptor read
     // keeps one more credit of its own queue. This leaves three credits and
     // 15 slots per queue to the picks, which the fabric rate does not need.
-    logic [15:0]               credit_ok;
+    logic [15:0]               credit_above_one;
+    logic [15:0]               credit_above_two;
     logic [15:0]               slot_ok;
     logic [3:0]                drd_queue;
     logic [3:0]                entry_source_queue      [WINDOW_ENTRIES];
@@ -199,23 +228,31 @@ module pme_window #(
     assign drd_queue = drd_addr[9:6];
 
     for (genvar q = 0; q < 16; q++) begin : queue_state
-        assign credit_ok[q] = credit_count[q] > (drd_valid && drd_queue == 4'(q) ? 3'd2 : 3'd1);
-        assign slot_ok[q]   = slot_count[q] < 5'd15;
+        assign credit_above_one[q] = credit_level[q][1];
+        assign credit_above_two[q] = credit_level[q][2];
+        assign slot_ok[q]          = slot_count[q] < 5'd15;
     end
 
+    // The waiting descriptor read is matched against each entry's own source
+    // queue, so that the credit tests of the queues do not wait for fetch.
     for (genvar i = 0; i < WINDOW_ENTRIES; i++) begin : entry_pick
         logic lines_left;
+        logic read_waiting;
+        logic credit_ok;
 
         assign entry_source_queue[i]      = entry_source[i][3:0];
         assign entry_destination_queue[i] = entry_destination[i][3:0];
         assign entry_line[i]              = entry_lines[i][5:0];
 
-        assign lines_left  = entry_lines[i] != 7'd64
+        assign lines_left   = entry_lines[i] != 7'd64
             && !(pick_valid && pick_select[i] && entry_lines[i] == 7'd63);
-        assign eligible[i] = entry_valid[i]
+        assign read_waiting = drd_valid && drd_queue == entry_source_queue[i];
+        assign credit_ok    = read_waiting ? credit_above_two[entry_source_queue[i]]
+                                           : credit_above_one[entry_source_queue[i]];
+        assign eligible[i]  = entry_valid[i]
             && entry_wait[i] == '0
             && lines_left
-            && credit_ok[entry_source_queue[i]]
+            && credit_ok
             && slot_ok[entry_destination_queue[i]];
     end
 
@@ -276,7 +313,8 @@ module pme_window #(
 
     assign pick_source_queue = pick_source[3:0];
 
-    assign drd_grant = running && drd_valid && credit_count[drd_queue] > 3'(pick_valid);
+    assign drd_grant = running && drd_valid
+        && (pick_valid ? credit_level[drd_queue][1] : credit_level[drd_queue][0]);
     assign rd_issue  = running && pick_valid && slot_avail && !drd_grant;
 
     assign rd_issue_line  = pick_line;
@@ -323,15 +361,33 @@ module pme_window #(
         credit_return_queue <= mem_rd_crd_queue;
     end
 
+    // Credits are held as a thermometer code (bit k set while more than k
+    // credits are held), so every credit test is one flop. A queue never
+    // holds more than 4. Both outcomes of each count come from registers and
+    // the issue or the grant only chooses one, which never happen together.
+    logic [3:0] credit_kept  [16];
+    logic [3:0] credit_spent [16];
+    logic [4:0] slot_kept    [16];
+    logic [4:0] slot_taken   [16];
+
+    for (genvar q = 0; q < 16; q++) begin : queue_update
+        logic returned;
+
+        assign returned        = credit_return_valid && credit_return_queue == 4'(q);
+        assign credit_kept[q]  = returned ? {credit_level[q][2:0], 1'b1} : credit_level[q];
+        assign credit_spent[q] = returned ? credit_level[q] : {1'b0, credit_level[q][3:1]};
+        assign slot_kept[q]    = slot_count[q] - 5'(slot_release && slot_release_queue == 4'(q));
+        assign slot_taken[q]   = slot_kept[q] + 5'd1;
+    end
+
     always_ff @(posedge gclk) begin
         for (int q = 0; q < 16; q++) begin
             if (reset) begin
-                credit_count[q] <= 3'd4;
+                credit_level[q] <= 4'b1111;
+            end else if ((rd_issue && pick_source_queue == 4'(q)) || (drd_grant && drd_queue == 4'(q))) begin
+                credit_level[q] <= credit_spent[q];
             end else begin
-                credit_count[q] <= credit_count[q]
-                    + 3'(credit_return_valid && credit_return_queue == 4'(q))
-                    - 3'(rd_issue && pick_source_queue == 4'(q))
-                    - 3'(drd_grant && drd_queue == 4'(q));
+                credit_level[q] <= credit_kept[q];
             end
         end
     end
@@ -340,10 +396,10 @@ module pme_window #(
         for (int q = 0; q < 16; q++) begin
             if (reset) begin
                 slot_count[q] <= 5'd0;
+            end else if (rd_issue && pick_destination_queue == 4'(q)) begin
+                slot_count[q] <= slot_taken[q];
             end else begin
-                slot_count[q] <= slot_count[q]
-                    + 5'(rd_issue && pick_destination_queue == 4'(q))
-                    - 5'(slot_release && slot_release_queue == 4'(q));
+                slot_count[q] <= slot_kept[q];
             end
         end
     end
@@ -364,7 +420,7 @@ module pme_window #(
     always_comb begin
         window_busy = |entry_valid;
         for (int q = 0; q < 16; q++) begin
-            window_busy = window_busy || credit_count[q] != 3'd4;
+            window_busy = window_busy || credit_level[q] != 4'b1111;
         end
     end
 

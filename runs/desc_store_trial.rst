@@ -97,12 +97,18 @@ they were not yet traced to single shapes.
 ==========
 
 The turned store is not routable with the kit's abstract, so the trial
-fails its first aim. The floorplan still turns the store, as the plan
-asks, and placement is unaffected, but detailed routing of the design
-will stop at the store's pins in the same way. An upright store routes
-clean, once its pins are on the M4 tracks. Upright, it needs a strip at
-least 84 um high, which at 5:1 is a core of about 421 x 84.2 um. Every
-upright macro is now moved onto the M4 tracks by ``flow/floorplan.tcl``.
+fails its first aim. The store therefore stands upright (MY), as a
+full-height macro in the west region with its pin edge facing east toward
+fetch, its pins on the M4 tracks and a halo of 2 um. The strip keeps its
+5:1 outline, so the core height now follows from the store, and the
+starting utilization falls below 54% (``floorplan_upright.rst``). Every macro
+is moved onto the M4 tracks by ``flow/floorplan.tcl``. The grid of the
+turned store has left ``flow/pdn.tcl`` with this decision, so the R270
+variants above can no longer be rebuilt from the current flow.
+
+The upright store's macro grid leaves one M5 strap at the pin edge without
+vias to the M4 rails on VDD (109 PDN-0110 warnings, in the trial and in the
+design alike). Every supply shape is still connected.
 
 The grid's V6 and V7 via classes are not yet judged against a stock
 block's, which the sign-off DRC takes as the bar.

@@ -51,7 +51,7 @@ if {$::env(TRIAL_STEP) eq "floorplan"} {
     link_design desc_trial
 
     # ======================================================================
-    # Floorplan: the store turned, in the south-west corner as in the design
+    # Floorplan: the store in the south-west corner, turned unless STORE_ORIENT says otherwise
     # ======================================================================
 
     # STORE_ORIENT and STORE_X try other orientations and offsets

@@ -22,13 +22,16 @@ Store trial, upright        det. route   -           -            -         -   
 32 entries, soft channels   placement    -278.7      -989.2       +18.9     0.099       -      -              place_regions.rst
 24 entries                  placement    -215.4      -272.0       +12.9     0.0997      -      9,246.7        place_24.rst
 24 entries, later RTL       placement    -232.6      -27.9        +11.6     0.0999      -      9,219.0        place_24.rst
+Upright store, CI flow      global pl.   -           -            -         0.0987      -      -              floorplan_upright.rst
+Upright store               placement    -99.2       -12.8        +17.1     0.0997      -      9,337.8        floorplan_upright.rst
 ==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
 
 DRC counts are markers of the platform deck in a window around the
 descriptor store. Area is the synthesized cell area for the sizing runs
 and the placed cell area otherwise.
 
-``place.png`` shows the placement at 24 entries: the turned descriptor
-store at the south-west corner, the scoreboard pair at the north of the
-west region, and the four staging banks with their two channels at the
-east end.
+``place.png`` shows the placement with the upright store: the register
+band and the descriptor store at the west end, the scoreboard pair at the
+north of the west region, and the four staging banks with their two
+channels at the east end. The region extents are marked above the strip,
+and the shading gives the cell area over each bin of 5.4 um.

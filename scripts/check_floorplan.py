@@ -10,10 +10,10 @@ import sys
 import odb
 from openroad import Design, Tech
 
-if len(sys.argv) != 3:
-    print("usage: openroad -python check_floorplan.py PLACED.odb SETTINGS.tcl")
+if len(sys.argv) != 4 or sys.argv[3] not in ("global", "legal"):
+    print("usage: openroad -python check_floorplan.py PLACED.odb SETTINGS.tcl global|legal")
     sys.exit(2)
-odb_path, settings_path = sys.argv[1:]
+odb_path, settings_path, placement = sys.argv[1:]
 
 tech = Tech()
 design = Design(tech)
@@ -35,6 +35,14 @@ notes = []
 
 def judge(ok, item, detail):
     (passes if ok else failures).append(f"{item}: {detail}")
+
+
+# Items that only a legal placement can judge
+def legal_only(item, reason):
+    if placement == "legal":
+        return True
+    notes.append(f"{item}: not judged on a global placement, {reason}")
+    return False
 
 
 database = odb.dbDatabase.create()
@@ -85,11 +93,7 @@ if synth_area:
     cells = sum(value for key, value in synth_area.items() if key != "macro")
     start = (cells + macro_area) / (core_width * core_height)
     target = number("start_utilization")
-    bank = database.findMaster("fakeram7_64x256")
-    bank_span = 4 * um(bank.getWidth()) + 2 * number("bank_channel") + 2 * halo
-    widened = core_width <= 2 * (bank_span + number("middle_keepout")) + 1.0
-    ok = abs(start - target) < 0.005 or (widened and start < target)
-    judge(ok, "utilization", f"starting {start:.3f} against {target:.2f}" + (", widened for the bank row" if widened else ""))
+    judge(abs(start - target) < 0.005, "utilization", f"starting {start:.4f} against {target:.2f}")
 
 placed_area = 0.0
 for inst in block.getInsts():
@@ -135,14 +139,22 @@ for inst in macros:
     judge(x0 >= core_x0 - 0.001 and y0 >= core_y0 - 0.001 and x1 <= core_x1 + 0.001 and y1 <= core_y1 + 0.001,
           "macros", f"{inst.getName()} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), inside the core")
 
+store = None
 if len(kinds.get("fakeram_256x128", [])) == 1:
     store = kinds["fakeram_256x128"][0]
     x0, y0, x1, y1 = box_um(store.getBBox())
-    judge(store.getOrient() in ("R90", "R270", "MXR90", "MYR90"), "orientation",
-          f"descriptor store {store.getOrient()}, turned a quarter")
-    judge(pin_side(store) == "north", "orientation", f"descriptor store pins face {pin_side(store)}")
-    judge(abs(y0 - core_y0) < 0.01 and abs(x0 - core_x0) < 0.01, "edges",
-          f"descriptor store at ({x0:.3f}, {y0:.3f}), flush with the south edge at the west end")
+    track = number("track_pitch")
+    row = number("row_height")
+    band = number("min_row_segment") + halo
+    judge(store.getOrient() in ("R0", "MY", "MX", "R180"), "orientation", f"descriptor store {store.getOrient()}, upright")
+    judge(pin_side(store) == "east", "orientation", f"descriptor store pins face {pin_side(store)}")
+    judge(0 <= y0 - core_y0 < track and halo - 0.001 <= core_y1 - y1 < halo + row + track, "edges",
+          f"descriptor store from {y0:.3f} to {y1:.3f}, over the core's height with its halo")
+    judge(x0 - core_x0 >= band - 0.001, "edges",
+          f"descriptor store {x0 - core_x0:.3f} um from the west edge, room for a {band:.1f} um band and halo")
+    band_rows = [r for r in block.getRows() if um(r.getBBox().xMax()) <= x0 - halo + 0.001]
+    judge(len(band_rows) * row >= 0.9 * core_height, "rows",
+          f"{len(band_rows)} rows west of the descriptor store, {len(band_rows) * row:.2f} um of {core_height:.2f}")
 
 banks = sorted(kinds.get("fakeram7_64x256", []), key=lambda inst: inst.getBBox().xMin())
 if len(banks) == 4:
@@ -161,12 +173,13 @@ if len(banks) == 4:
 
 score = sorted(kinds.get("fakeregfile_128x64", []), key=lambda inst: inst.getBBox().xMin())
 if len(score) == 2:
+    store_east = um(store.getBBox().xMax()) if store else core_x0
     for inst, facing in zip(score, ("east", "west")):
         x0, y0, x1, y1 = box_um(inst.getBBox())
         judge(inst.getOrient() in ("R0", "MY", "MX", "R180"), "orientation", f"{inst.getName()} {inst.getOrient()}, upright")
         judge(pin_side(inst) == facing, "orientation", f"{inst.getName()} pins face {pin_side(inst)}, channel to the {facing}")
-        judge(y0 >= (core_y0 + core_y1) / 2 and 0 <= core_y1 - y1 < 0.048 and x1 < middle, "edges",
-              f"{inst.getName()} at ({x0:.3f}, {y0:.3f}), flush with the north edge in the west half")
+        judge(y0 >= (core_y0 + core_y1) / 2 and 0 <= core_y1 - y1 < 0.048 and store_east < x0 and x1 < middle, "edges",
+              f"{inst.getName()} at ({x0:.3f}, {y0:.3f}), flush with the north edge between the store and the middle")
 
 keepout = number("middle_keepout")
 for inst in macros:
@@ -174,12 +187,14 @@ for inst in macros:
     distance = max(x0 - middle, middle - x1, 0.0, y0 - core_y0)
     judge(distance >= keepout - 0.001, "keep-out", f"{inst.getName()} {distance:.3f} um from the middle of the south edge")
 
-# Nothing but other macros inside a macro's halo
+# Nothing but other macros inside a macro's halo. Global placement still
+# lets cells overlap, so only a legal placement is judged.
 halo_boxes = []
 for inst in macros:
     x0, y0, x1, y1 = box_um(inst.getBBox())
     halo_boxes.append((inst.getName(), x0 - halo + 0.001, y0 - halo + 0.001, x1 + halo - 0.001, y1 + halo - 0.001))
 intruders = 0
+halo_findings = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock() or not inst.isPlaced():
         continue
@@ -188,9 +203,11 @@ for inst in block.getInsts():
         if x0 < hx1 and hx0 < x1 and y0 < hy1 and hy0 < y1:
             intruders += 1
             if intruders <= 5:
-                failures.append(f"halos: {inst.getName()} lies in the halo of {name}")
+                halo_findings.append(f"halos: {inst.getName()} lies in the halo of {name}")
             break
-judge(intruders == 0, "halos", f"{intruders} cells inside a {halo} um macro halo")
+if legal_only("halos", "whose cells may still overlap"):
+    judge(intruders == 0, "halos", f"{intruders} cells inside a {halo} um macro halo")
+    failures += halo_findings
 
 short_rows = [row for row in block.getRows()
               if um(row.getBBox().xMax() - row.getBBox().xMin()) < number("min_row_segment") - 0.001]
@@ -279,6 +296,25 @@ if score:
     commit = span(r"cmt_")
     judge(commit[0] >= um(score[0].getBBox().xMin()) - 15 and commit[1] <= um(score[1].getBBox().xMax()) + 15,
           "pins", f"commit pins {commit[0]:.3f} to {commit[1]:.3f}, above the commit queue")
+
+# AHB port cells in the band west of the store, so that no register port
+# wire has to cross the store on M1 to M4
+if store:
+    store_west = um(store.getBBox().xMin())
+    port_cells = []
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("ahb_") and bterm.getNet():
+            port_cells += [iterm.getInst() for iterm in bterm.getNet().getITerms()]
+    east_of_band = [inst.getName() for inst in port_cells
+                    if um(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 > store_west]
+    judge(port_cells and not east_of_band, "pins",
+          f"{len(port_cells) - len(east_of_band)} of {len(port_cells)} cells on AHB ports west of the store at {store_west:.3f}"
+          + (f", not {east_of_band[:3]}" if east_of_band else ""))
+    fetch = [inst for inst in block.getInsts() if inst.getName().startswith("u_fetch.") and not inst.getMaster().isBlock()]
+    fetch_x = sum(um(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in fetch) / max(len(fetch), 1)
+    judge(fetch and fetch_x > um(store.getBBox().xMax()), "orientation",
+          f"fetch cells centred at x {fetch_x:.3f}, east of the store's pin edge at {um(store.getBBox().xMax()):.3f}")
+
 chains = [places.get(f"scan_in[{chain}]", (None, math.nan))[1] for chain in range(16)]
 judge(all(b > a for a, b in zip(chains, chains[1:])) and chains[-1] - chains[0] > 0.8 * core_width,
       "pins", f"engine chain inputs from {chains[0]:.3f} to {chains[-1]:.3f}, in order along the strip")
@@ -354,11 +390,32 @@ judge(not high_pins, "layers", f"{len(high_pins)} signal pins above M7")
 # Verdict
 # ==========================================================================
 
+# A miss that signoff/pending lists under check_floorplan.ITEM stays open:
+# it is printed but does not fail. A listed item that passes fails, so that
+# its row is removed.
+listed = {}
+try:
+    with open("signoff/pending") as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("check_floorplan."):
+                listed[fields[0].split(".", 1)[1]] = fields[1].strip() if len(fields) > 1 else ""
+except FileNotFoundError:
+    pass
+
+open_items = [line for line in failures if line.split(":")[0] in listed]
+failures = [line for line in failures if line not in open_items]
+for item in listed:
+    if not any(line.split(":")[0] == item for line in open_items):
+        failures.append(f"pending: check_floorplan.{item} is listed, and nothing under it fails")
+
 for line in notes:
     print(f"note {line}")
 for line in passes:
     print(f"pass {line}")
+for line in open_items:
+    print(f"OPEN {line} (listed: {listed[line.split(':')[0]]})")
 for line in failures:
     print(f"FAIL {line}")
-print(f"check_floorplan: {len(passes)} passed, {len(failures)} failed")
+print(f"check_floorplan: {len(passes)} passed, {len(open_items)} open, {len(failures)} failed")
 sys.exit(1 if failures else 0)

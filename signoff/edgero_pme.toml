@@ -14,6 +14,48 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# The clock ports are driven like every input, by BUFx2_ASAP7_75t_R, which
+# the locked limits give only to the interface ports.
+[[timing.port]]
+name   = "*_clk"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The resets have the same driver. They are asynchronous and keep their
+# set_max_delay, so they take no input delay.
+[[timing.port]]
+name   = "*_rst_n"
+modes  = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the tester drives and strobes the memory ports like the scan
+# ports, on scan_clk, so they take the scan ports' budget there.
+[[timing.port]]
+name      = "mem_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# The commit channel, likewise, in shift
+[[timing.port]]
+name      = "cmt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# The AHB port, likewise, in shift
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -6,14 +6,14 @@ read_db $::env(PLACED)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Descriptor store turned the wrong way, pins to the south
+# Descriptor store mirrored, pins to the west away from fetch
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
         set box [$inst getBBox]
         set x [$box xMin]
         set y [$box yMin]
         $inst setPlacementStatus PLACED
-        $inst setOrient R90
+        $inst setOrient R0
         $inst setLocation $x $y
         set turned [$inst getBBox]
         $inst setLocation [expr {2 * $x - [$turned xMin]}] [expr {2 * $y - [$turned yMin]}]
