@@ -139,8 +139,12 @@ flow-ci:
 model:
 	$(MAKE) -C murphi
 
+# The test command of the README and of CI
 test:
-	@echo "no tests are defined yet"
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/test/bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/test/mutants
+	$(MAKE) flow-ci
+	@echo "test: 3 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -103,7 +103,13 @@ The window issues at most one line read a cycle, from the oldest active entry
 that has lines left, whose source bank queue holds a read credit and whose
 destination bank queue holds fewer than 16 staging slots, while staging
 offers a free slot. The pick is registered, and the address multiplexer
-feeds the read request port register in the next cycle. About 16 pages must
+feeds the read request port register in the next cycle. A descriptor read
+takes the port first, and line issue pauses in every cycle in which one
+waits. Picks leave each queue one credit for a descriptor read, so the
+pause is a cycle per descriptor line. Read credits are held per queue as a
+four-bit thermometer code, so every credit test is one flop, and the next
+free entry is kept in a register computed from the next cycle's valid bits,
+so that neither search lies on the admission or issue path. About 16 pages must
 be active at full rate, because each bank queue gives an eighth of the
 channel and every line of a page uses one queue.
 
@@ -161,11 +167,15 @@ output register from the record at its read pointer once the synchronized
 write pointer shows it, so the record is held stable for at least two
 ``cxl_clk`` edges before it is read.
 
-The commit latency budget is four engine cycles (acknowledgement register,
-masked write, read-back and detection, queue write with the Gray pointer) and
-four link cycles (two synchronizer stages, empty detection and output
-register, and one cycle of phase uncertainty), against the six and five that
-the interface specification allows.
+The commit latency is five engine cycles from the acknowledgement at the pin
+(acknowledgement register, masked write, read-back, row check into the
+commit register, queue write with the Gray pointer) and three or four link
+cycles (two synchronizer stages and the output register, and one cycle of
+phase uncertainty), against the six and five that the interface
+specification allows. The plan's budget was four engine cycles; the row
+check was given a cycle of its own to keep the 64-bit AND of the SRAM
+output off the queue write. The bench measures 6,488 ps in a quiet case
+(run ``test=latency``), against 10,334 ps allowed.
 
 2.7 Registers
 -------------
@@ -269,33 +279,81 @@ reads the other's pointer.
 5.1 Outline
 -----------
 
-The outline is a 5:1 rectangle at 54% starting utilization, where starting
-utilization is the synthesized cell area plus the macro area over the core
-area. The macros take 8,191 um2. The neighbors to the north (the CXL
-controller) and to the south (the memory fabric) fix the strip's
-orientation, so the memory ports lie on the south edge, the commit channel on
-the north edge and AHB-Lite on the west end.
+The outline is a 5:1 rectangle whose height is set by the descriptor store.
+The plan turned the store a quarter so that it would lie along the south
+edge of a 72.5 um strip. A trial showed that the turned store cannot be
+routed with the kit's abstract: its 24 nm M4 pins then sit on a horizontal
+edge at the M4 pitch, where no via to M5 fits between neighbours, and the
+detailed router finds no access point on any pin (record
+``runs/desc_store_trial.rst``). Upright, with its pins on the M4 tracks, it
+routes clean. The store therefore stands upright, and the core height is
+its 84.00 um plus the lift onto the tracks and its 2 um halo, 86.13 um in
+whole rows. The core is 430.65 x 86.13 um.
+
+Starting utilization is the synthesized cell area plus the macro area over
+the core area. The derivation is given in the following table, from the
+placement run of ``runs/floorplan_upright.rst``.
+
+=================================  =====================
+Item                               Value
+=================================  =====================
+Synthesized cell area              8,383.2 um2
+Macro area                         8,190.7 um2
+Core area                          37,091.9 um2
+Starting utilization               44.7%
+Core height at 54% and 5:1         78.30 um
+Core height for the upright store  86.13 um
+=================================  =====================
+
+The 54% target would need a core 78.3 um high, which the upright store
+does not fit, so starting utilization is a listed miss. The neighbors to
+the north (the CXL controller) and to the south (the memory fabric) fix the
+strip's orientation, so the memory ports lie on the south edge, the commit
+channel on the north edge and AHB-Lite on the west end.
 
 5.2 Regions and macros
 ----------------------
 
 The regions are laid out along the strip in data-flow order, from west to
-east: registers, fetch and completion; window; staging. The descriptor store
-is taller than the strip, so it is rotated a quarter turn and lies along the
-south edge at the west end with its pins facing north. The staging banks
-stand upright and flush with the south edge in two mirrored pairs whose pin
-edges face a shared channel of about 20 um. The scoreboard SRAMs stand
-upright in the north half of the west region with their pin edges facing a
-shared channel. Every macro keeps a halo of 2 um, and every row segment
-beside a macro is at least 14 um long or absent, so that it gets taps.
+east: registers, fetch and completion; window; staging. Each region's
+extent is derived from its own synthesized cell area so that every region
+fills the same share of its free area (33% in that run, against at most
+65%). Region fences made the timing-driven placer diverge (record
+``runs/place_regions.rst``), so the extents are reported and the units
+fall into them through their pins and macros.
+
+The macros stand as given in the following table (die coordinates).
+
+=============================  ======  ===========  ===========  ======
+Macro                          Orient  x (um)       y (um)       Pins
+=============================  ======  ===========  ===========  ======
+Descriptor store               MY      17.2..33.9   1.1..85.1    east
+Scoreboard 0                   MY      69.4..77.8   53.6..87.2   east
+Scoreboard 1                   R0      96.1..104.4  53.6..87.2   west
+Staging bank 0                 MY      254.7..288.0 1.1..47.9    east
+Staging bank 1                 R0      308.0..341.2 1.1..47.9    west
+Staging bank 2                 MY      345.2..378.5 1.1..47.9    east
+Staging bank 3                 R0      398.5..431.7 1.1..47.9    west
+=============================  ======  ===========  ===========  ======
+
+The store blocks M1 to M4 over the full height, so a band of rows 14.15 um
+wide west of it holds ``pme_regs`` and the AHB port cells, and the settings
+cross the store on M5 to M7. The scoreboard SRAMs stand in the north part
+of the west region with their pin edges facing a shared channel of
+18.3 um. The staging banks stand upright and flush with the south edge in
+two mirrored pairs whose pin edges face a channel of 20 um. Every macro
+keeps a halo of 2 um, and every row segment beside a macro is at least
+14 um long or absent, so that it gets taps. Upright macros are moved by
+less than one M4 track so that their pins lie on the tracks.
 
 No macro lies within 10 um of the middle of the south edge, where the
-``eng_clk`` pin and the root buffer stand. The 523 read-return and
-write-data pins are spread along the south edge under the staging row. Their
-first register stands in the channels or in the band above the banks,
-reached over the banks on M5 to M7, because the SRAM obstruction covers M1
-to M4 only. The channels carry a partial placement density limit, not a full
-blockage, so they take their registers and each SRAM input's hold buffers.
+``eng_clk`` pin and the root buffer stand (bank 0 is 38.3 um east of it).
+The 523 read-return and write-data pins are spread along the south edge
+under the staging row. Their first register stands in the channels or in
+the band above the banks, reached over the banks on M5 to M7, because the
+SRAM obstruction covers M1 to M4 only. The channels carry a partial
+placement density limit during global placement, not a full blockage, so
+they take their registers and each SRAM input's hold buffers.
 
 6. Clocking
 ===========

@@ -13,7 +13,8 @@ The plan was read against the requirements before the RTL was written. Each
 finding below is a fault that was shown with a concrete case, and each row
 names the fix and the bench run, model or flow run that covers it. The first
 twelve rows (R1 to R12) come from the first reading of the plan, the rows
-marked S from a second reading of the plan and the requirements. Bench runs
+marked S from a second reading of the plan and the requirements, and the row
+marked T from the trial that the plan asked for before the floorplan. Bench runs
 are named by their plusargs (``test=NAME``), Murphi models by their file
 under ``murphi/``, and flow runs by their record under ``runs/``.
 
@@ -131,7 +132,7 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
        extent is derived from its synthesized area at no more than 65% of its
        free area.
      - high
-     - ``runs/`` floorplan record
+     - ``runs/floorplan_upright.rst`` (region derivation)
    * - R10
      - The bank channels cannot hold their pins and registers.
      - 523 data pins under two 12 um channels need 523 M5 tracks where 24 um
@@ -141,7 +142,8 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
        reach the channels over the banks on M5 to M7. Channels are about
        20 um wide with a partial density limit.
      - high
-     - ``runs/`` floorplan record
+     - ``runs/floorplan_upright.rst``; ``scripts/check_floorplan.py``
+       (channel widths, pin sides)
    * - R11
      - The insertion budget is spent before derates.
      - The middle of the south edge lay inside bank 0, so the root buffer
@@ -152,7 +154,8 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
        buffers and clock gates are SLVT, and the budget is checked on
        derated arrivals from the port with its SDC driver.
      - high
-     - ``runs/`` floorplan record; trunk report (not yet run)
+     - ``scripts/check_floorplan.py`` (south-edge keep-out); trunk
+       report (not yet written)
    * - R12
      - Port registers fall outside sign-off's port skew.
      - Memory-port registers in three regions were 65 ps apart under the
@@ -161,7 +164,7 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
      - Every memory-port register hangs in a leaf group padded to one
        arrival within 20 ps at both corners.
      - high
-     - trunk report (not yet run)
+     - trunk report (not yet written)
    * - S1
      - An engine reset alone repeats old moves or skips aborted ones.
      - The ring holds 256 entries, producer and consumer are 40, and the
@@ -208,3 +211,17 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
      - Completion stays on while any admitted page has not retired.
      - high
      - ``test=resets``
+   * - T1
+     - The turned descriptor store cannot be routed.
+     - The plan turns the 256 x 128 store a quarter so that it lies along
+       the south edge of a 72.5 um strip. Its 24 nm M4 pins then stand at
+       the M4 pitch on a horizontal edge, where no via to M5 fits between
+       neighbours, and the detailed router finds no access point on any
+       pin (DRT-0073), with the pins on tracks and with the obstruction cut
+       back alike.
+     - The store stands upright as the west wall of the west region, pins
+       east on the M4 tracks, and routes clean in the trial. The 5:1 core
+       takes the store's height (86.13 um), so starting utilization falls
+       to 44.7% against 54%, a listed miss.
+     - high
+     - ``runs/desc_store_trial.rst``, ``runs/floorplan_upright.rst``

@@ -315,7 +315,11 @@ module pme_window #(
 
     assign drd_grant = running && drd_valid
         && (pick_valid ? credit_level[drd_queue][1] : credit_level[drd_queue][0]);
-    assign rd_issue  = running && pick_valid && slot_avail && !drd_grant;
+    // A waiting descriptor read holds line issue off the port even in a
+    // cycle in which it gets no credit. This keeps the credit multiplexer of
+    // the descriptor's queue off the issue path, at the cost of a cycle per
+    // descriptor line, since the picks always leave its queue a credit.
+    assign rd_issue  = running && pick_valid && slot_avail && !drd_valid;
 
     assign rd_issue_line  = pick_line;
     assign rd_issue_queue = pick_destination_queue;
