@@ -33,7 +33,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=tierswap", "+test=chain", "+test=hotdest", "+test=collide",
+    "plusargs": ["+test=workload", "+test=tierswap", "+test=chain", "+test=hotdest", "+test=collide +verilator+rand+reset+1",
                  "+test=staging", "+test=stress +seed=1", "+test=stress +seed=2", "+test=regs",
                  "+test=latency", "+test=resets +verilator+rand+reset+2", "+test=resets +part=sweep"]
   },

@@ -289,7 +289,8 @@ value that the engine held at some time in the 32 ``fab_clk`` cycles before
 the read. ``BUSY`` is 1 while any descriptor is fetched and not committed,
 a descriptor read, line read or line write is outstanding, a read or write
 credit has not yet returned, or a commit record waits in the commit queue
-for ``cmt_ready``.
+for ``cmt_ready``. A record already presented on ``cmt_valid`` has left the
+queue and does not hold ``BUSY``.
 
 ``STATUS.ENG_IN_RESET`` is ``eng_rst_n`` inverted, synchronized to
 ``fab_clk``. ``STATUS.ENG_RESET_SEEN`` is set while ``ENG_IN_RESET`` is 1 and

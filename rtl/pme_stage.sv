@@ -346,9 +346,12 @@ module pme_stage #(
   // Slot offer
   // --------------------------------------------------------------------------
 
-  // The next offer is searched from the slots that are free and not offered
-  // now, starting in the bank after the offered one, so rd_issue only has to
-  // steer the final multiplexer.
+  // The next offer is searched from the free slots, starting in the bank
+  // after the offered one, so rd_issue only has to steer the final
+  // multiplexer. While an offer stands its own bank is left out of the
+  // search, which keeps the offered slot out without a 128-bit mask on this
+  // path. When only that bank has free slots, one cycle goes without an
+  // offer and the next search takes every bank.
   logic [127:0] offer_free;
   logic [31:0]  bank_free [4];
   logic [3:0]   bank_has_free;
@@ -363,8 +366,6 @@ module pme_stage #(
 
   always_comb begin
     offer_free = ~slot_busy;
-    if (offer_valid)
-      offer_free[offer_slot] = 1'b0;
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int row = 0; row < 32; row++)
@@ -378,7 +379,7 @@ module pme_stage #(
     alternate_scan  = '0;
     for (int step = 4; step >= 1; step--) begin
       alternate_scan = offer_bank + 2'(step);
-      if (bank_has_free[alternate_scan]) begin
+      if (bank_has_free[alternate_scan] && !(offer_valid && step == 4)) begin
         alternate_valid = 1'b1;
         alternate_bank  = alternate_scan;
       end

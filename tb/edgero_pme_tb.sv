@@ -251,6 +251,7 @@ module edgero_pme_tb;
   `include "pme_tb_ahb.svh"
   `include "pme_tb_software.svh"
   `include "pme_tb_tests.svh"
+  `include "pme_tb_directed.svh"
 
   // ========================================================================
   // Trace

@@ -26,13 +26,23 @@
   bit ack_by_page   = 1'b0;
 
   // One read and one write credit of this queue can be kept back until released
-  int credit_hold_queue   = -1;
-  bit credit_hold_release = 1'b0;
-  bit rd_credit_held      = 1'b0;
-  bit wr_credit_held      = 1'b0;
+  int credit_hold_queue = -1;
+  bit rd_credit_release = 1'b0;
+  bit wr_credit_release = 1'b0;
+  bit rd_credit_held    = 1'b0;
+  bit wr_credit_held    = 1'b0;
 
   // Write credits of the queues set here stay with the fabric
   logic [15:0] wr_credit_stop = '0;
+
+  // Acknowledgements and descriptor beats wait for these cycles
+  localparam longint HOLD_ALWAYS = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int     HOLD_NONE   = 32'h7FFF_FFFF;
+  longint ack_hold_until        = 0;
+  longint descriptor_hold_until = 0;
+
+  // Acknowledgements of the moves from this one on are held
+  int ack_hold_move = HOLD_NONE;
 
   // Any request while this is set is an error
   bit expect_quiet = 1'b0;
@@ -118,8 +128,9 @@
   logic [13:0] beat_next;
   logic [13:0] beat_after;
 
-  int      fabric_epoch         = 0;
-  realtime descriptor_read_time = 0.0;
+  int      fabric_epoch          = 0;
+  realtime descriptor_read_time  = 0.0;
+  longint  descriptor_done_cycle = 0;
 
   // ========================================================================
   // Outputs
@@ -205,6 +216,9 @@
     beat_after = '0;
     rd_credit_held = 1'b0;
     wr_credit_held = 1'b0;
+    ack_hold_until        = 0;
+    descriptor_hold_until = 0;
+    ack_hold_move         = HOLD_NONE;
     fabric_epoch++;
     track_abort();
   endfunction
@@ -387,6 +401,8 @@
       rd_seen[tag][mem_rd_ret_beat] = 1'b1;
       if (rd_seen[tag] == 2'b11) begin
         rd_busy[tag] = 1'b0;
+        if (tag >= 128)
+          descriptor_done_cycle = eng_cycle;
         if (rd_move[tag] >= 0)
           track_read_returned(tag);
       end
@@ -411,7 +427,8 @@
     count  = 0;
     chosen = -1;
     foreach (beat_list[index]) begin
-      if (beat_list[index].due <= 64'(eng_cycle)) begin
+      if (beat_list[index].due <= 64'(eng_cycle) &&
+          !(beat_list[index].tag[7] && eng_cycle < descriptor_hold_until)) begin
         if (oldest)
           return index;
         count++;
@@ -506,12 +523,12 @@
     // Read credits
     index = stalled ? -1 : pick_due_credit(rd_credit_list, fabric_mode == FABRIC_PACED);
     if (index >= 0 && credit_hold_queue == int'(rd_credit_list[index].queue) && !rd_credit_held &&
-        !credit_hold_release) begin
+        !rd_credit_release) begin
       rd_credit_held = 1'b1;
       rd_credit_list.delete(index);
       index = -1;
     end
-    if (index < 0 && rd_credit_held && credit_hold_release) begin
+    if (index < 0 && rd_credit_held && rd_credit_release) begin
       rd_credit_held = 1'b0;
       fabric_rd_crd_valid <= 1'b1;
       fabric_rd_crd_queue <= 4'(credit_hold_queue);
@@ -527,12 +544,12 @@
     // Write credits
     index = stalled ? -1 : pick_due_credit(wr_credit_list, fabric_mode == FABRIC_PACED, wr_credit_stop);
     if (index >= 0 && credit_hold_queue == int'(wr_credit_list[index].queue) && !wr_credit_held &&
-        !credit_hold_release) begin
+        !wr_credit_release) begin
       wr_credit_held = 1'b1;
       wr_credit_list.delete(index);
       index = -1;
     end
-    if (index < 0 && wr_credit_held && credit_hold_release) begin
+    if (index < 0 && wr_credit_held && wr_credit_release) begin
       wr_credit_held = 1'b0;
       fabric_wr_crd_valid <= 1'b1;
       fabric_wr_crd_queue <= 4'(credit_hold_queue);
@@ -547,11 +564,11 @@
 
     // Acknowledgements
     index = -1;
-    if (!stalled || ack_by_page) begin
+    if ((!stalled || ack_by_page) && eng_cycle >= ack_hold_until) begin
       int count;
       count = 0;
       foreach (ack_list[entry]) begin
-        if (ack_list[entry].due <= 64'(eng_cycle)) begin
+        if (ack_list[entry].due <= 64'(eng_cycle) && wr_move[ack_list[entry].tag] < ack_hold_move) begin
           if (oldest) begin
             index = entry;
             break;
@@ -570,6 +587,56 @@
       fabric_wr_ack_valid <= 1'b0;
       fabric_wr_ack_tag   <= 16'(random32());
     end
+  endfunction
+
+  // ========================================================================
+  // Held transfers
+  // ========================================================================
+  function automatic int acks_held(int move);
+    int count;
+    count = 0;
+    foreach (ack_list[index])
+      if (wr_move[ack_list[index].tag] == move)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int descriptor_beats_held();
+    int count;
+    count = 0;
+    foreach (beat_list[index])
+      if (beat_list[index].tag[7])
+        count++;
+    return count;
+  endfunction
+
+  // The held descriptor beats leave back to back from the given cycle: the
+  // chosen beat of the chosen line, its other beat, then any other line
+  function automatic void release_descriptor_beats(longint cycle, line_address_t line,
+                                                   bit first_beat);
+    foreach (beat_list[index]) begin
+      if (beat_list[index].tag[7]) begin
+        longint due;
+        due = cycle + (beat_list[index].beat == first_beat ? 0 : 1);
+        if (rd_address[beat_list[index].tag] != line)
+          due += 2;
+        beat_list[index].due = 64'(due);
+      end
+    end
+    descriptor_hold_until = 0;
+  endfunction
+
+  // Held acknowledgements leave in random order, one every gap cycles, and
+  // the last two back to back
+  function automatic void spread_acks(int gap);
+    longint due;
+    ack_list.shuffle();
+    due = eng_cycle + 1;
+    foreach (ack_list[index]) begin
+      ack_list[index].due = 64'(due);
+      due += index == ack_list.size() - 2 ? 1 : gap;
+    end
+    ack_hold_until = 0;
   endfunction
 
   function automatic void fabric_drive_idle();

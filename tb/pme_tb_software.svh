@@ -18,6 +18,8 @@
   int          track_received_total [MAX_MOVES];
   longint      track_receive_order  [MAX_MOVES];
   bit          track_reported       [MAX_MOVES];
+  longint      track_first_read     [MAX_MOVES];
+  longint      track_done_cycle     [MAX_MOVES];
   int          page_users [page_t][$];
   int          move_of_index [int];
   realtime     done_times [$];
@@ -38,6 +40,7 @@
     track_done_time[move]      = 1.0e12;
     track_received[move]       = 0;
     track_reported[move]       = 1'b0;
+    track_first_read[move]     = -1;
     page_users[descriptor.source].push_back(move);
     if (descriptor.destination != descriptor.source)
       page_users[descriptor.destination].push_back(move);
@@ -92,6 +95,8 @@
       return;
     end
     track_order(found, "read");
+    if (track_read_lines[found] == '0)
+      track_first_read[found] = eng_cycle;
     track_read_lines[found][line] = 1'b1;
     rd_move[tag] = found;
     rd_line[tag] = line;
@@ -160,6 +165,7 @@
       return;
     track_done[move]      = 1'b1;
     track_done_time[move] = $realtime;
+    track_done_cycle[move] = eng_cycle;
     done_times.push_back($realtime);
     descriptor = model.moves[move];
     foreach (page_users[descriptor.source][position]) begin

@@ -301,20 +301,21 @@
     int first;
     int last;
     int queue;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 300000.0;
     fabric_fast();
-    rd_beat_max = 4;
-    ack_by_page = 1'b1;
     power_up();
+    ring_setup(7, 16'(random32()));
+    engine_start(ring_start);
+    directed_cases();
 
     // Dependent pages, self copies and more pending pages than window entries;
     // acknowledgements of a page come back to back and beats fill every cycle.
-    ring_setup(7, 16'(random32()));
+    rd_beat_max = 4;
+    ack_by_page = 1'b1;
     first = model.moves.size();
     submit_mix(96, 24, 70, 10);
     last = model.moves.size() - 1;
     producer_write(ring_next);
-    engine_start(ring_start);
     wait_received(first, last, 60000.0);
     wait_idle();
     check_records(first, last);
@@ -322,8 +323,7 @@
     // A credit returned to an idle engine: the engine must use 4 credits again
     queue = random_range(0, 15);
     ack_by_page = 1'b0;
-    credit_hold_queue   = queue;
-    credit_hold_release = 1'b0;
+    credit_hold_queue = queue;
     first = model.moves.size();
     void'(submit(new_page(queue), new_page((queue + 5) % 16)));
     void'(submit(new_page((queue + 9) % 16), new_page(queue)));
@@ -333,10 +333,12 @@
     if (!rd_credit_held || !wr_credit_held)
       fail("collide: credits of the chosen queue were not held back");
     eng_cycles(300);
-    credit_hold_release = 1'b1;
+    rd_credit_release = 1'b1;
+    wr_credit_release = 1'b1;
     eng_cycles(20);
-    credit_hold_queue   = -1;
-    credit_hold_release = 1'b0;
+    credit_hold_queue = -1;
+    rd_credit_release = 1'b0;
+    wr_credit_release = 1'b0;
     wait_idle();
 
     rd_credit_min = 80;
