@@ -30,7 +30,7 @@ Module                Clock            Contents
 ====================  ===============  =========================================================
 
 The parameter ``WINDOW_ENTRIES`` (24 to 48) is set on ``edgero_pme`` and
-passed to ``pme_window`` and ``pme_complete``. ``ENTRY_BITS`` is
+passed to ``pme_window``, ``pme_stage`` and ``pme_complete``. ``ENTRY_BITS`` is
 ``$clog2(WINDOW_ENTRIES)``.
 
 2. Clocks and resets inside the block
@@ -142,7 +142,12 @@ Signal                       Width    From       Meaning
 ``rd_req_sent``              1        window     ``mem_rd_req_valid`` (any read, for outstanding count)
 ===========================  =======  =========  ======================================================
 
-``EB`` is ``ENTRY_BITS``. The window counts, for each destination queue,
+``EB`` is ``ENTRY_BITS``. ``rd_issue`` is formed in the window from its
+registered pick, ``slot_avail`` and the absence of a waiting descriptor
+read, and takes the slot offered in that same cycle; it is high only while
+``slot_avail`` is high. A line read's tag is ``{1'b0, slot_id}``, and a
+line write's tag is ``{4'b0, entry, line}`` with the entry zero-extended to
+six bits, so completion takes the entry from tag bits ``6+EB-1:6``. The window counts, for each destination queue,
 the slots issued and not released, and issues no line whose destination
 queue holds 16.
 

@@ -24,6 +24,9 @@ Store trial, upright        det. route   -           -            -         -   
 24 entries, later RTL       placement    -232.6      -27.9        +11.6     0.0999      -      9,219.0        place_24.rst
 Upright store, CI flow      global pl.   -           -            -         0.0987      -      -              floorplan_upright.rst
 Upright store               placement    -99.2       -12.8        +17.1     0.0997      -      9,337.8        floorplan_upright.rst
+Issue pauses for descriptor  placement    -96.6       -5.6         +17.3     < 0.1       -      -              place_late.rst
+Slot offer without mask     placement    -105.9      -12.7        +19.3     < 0.1       -      9,223.8        place_late.rst
+Drain mask in pick stage    placement    -137.6      -34.7        +16.6     < 0.1       -      -              place_late.rst
 ==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
 
 DRC counts are markers of the platform deck in a window around the
