@@ -406,8 +406,12 @@ module pme_stage #(
 
   // One candidate per bank is registered every cycle as a one-hot row. A
   // pick blocks the next cycle's pick, so the candidates that a pick uses
-  // were searched after the previous pick had changed the slot state, and
-  // with that pick's credit masked.
+  // were searched after the previous pick had changed the slot state. The
+  // credit copies of a queue whose last credit a pick took clear one cycle
+  // after the pick, so the candidates searched in that cycle may still hold
+  // the queue. Their slots are registered in that cycle, and the pick two
+  // cycles later skips them, which keeps the credit mask out of the 32-bit
+  // search.
   logic [127:0] slot_ready;
   logic [31:0]  bank_request [4];
   logic [31:0]  bank_above [4];
@@ -420,7 +424,7 @@ module pme_stage #(
   always_comb begin
     for (int slot = 0; slot < 128; slot++)
       slot_ready[slot] = landed_beat0[slot] && landed_beat1[slot]
-                         && slot_credit[slot] && !slot_hit_exhaust[slot];
+                         && slot_credit[slot];
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int row = 0; row < 32; row++) begin
@@ -452,6 +456,8 @@ module pme_stage #(
   // the channel register writes at the end of P+1 and the beat in the return
   // register at the end of P+2, so both banks are skipped. The bank input
   // beat writes at the end of P and cannot collide.
+  logic                  exhaust_late;
+  logic [31:0]           bank_exhausted [4];
   logic [3:0]            bank_clear;
   logic [3:0]            bank_eligible;
   logic [4:0]            candidate_row [4];
@@ -473,7 +479,8 @@ module pme_stage #(
     for (int bank = 0; bank < 4; bank++) begin
       bank_clear[bank] = !(return_valid && return_bank == 2'(bank))
                          && !(channel_valid && channel_bank == 2'(bank));
-      bank_eligible[bank] = candidate_valid[bank] && bank_clear[bank];
+      bank_eligible[bank] = candidate_valid[bank] && bank_clear[bank]
+                            && !(exhaust_late && |(candidate_pick[bank] & bank_exhausted[bank]));
 
       // candidate metadata
       candidate_row[bank]   = encode(candidate_pick[bank]);
@@ -531,10 +538,17 @@ module pme_stage #(
     if (reset) begin
       read_valid     <= 1'b0;
       drain_exhausts <= 1'b0;
+      exhaust_late   <= 1'b0;
     end else begin
       read_valid     <= pick_fire || drain_new;
       drain_exhausts <= pick_fire && candidate_last[pick_bank];
+      exhaust_late   <= drain_exhausts;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int slot = 0; slot < 128; slot++)
+      bank_exhausted[slot % 4][slot / 4] <= slot_hit_exhaust[slot];
   end
 
   always_ff @(posedge gclk) begin
