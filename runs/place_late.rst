@@ -73,9 +73,31 @@ Run                        WNS (ps)    TNS (ns)    Hold (ps)
 Mask in the pick stage     -137.6      -34.7       +16.6
 =========================  ==========  ==========  ==========
 
-That change was reverted. Placed timing therefore stays outside the bar
-of about -45 ps, on the drain search at -105.9 ps. The two remaining
-choices are a per-slot registered copy of the exhausted-queue hit (128
-flops) and a drain search over two cycles; the second lost a fifth of the
-write bandwidth in the unit's own bench, so the first is next. Not run:
+That change was reverted. The next run registered, in the cycle after an
+exhausting pick, which slots hold the exhausted queue (128 flops), and the
+pick two cycles later skips such candidates with a 32-bit AND-OR of its
+one-hot row. The search no longer waits for the per-slot compare, and the
+worst path moved to the round-robin start::
+
+    u_stage.last_row[0][4]  ->  u_stage.candidate_pick[0][27]   -77.2 ps  13 levels
+
+A last run kept the rows above each bank's last pick as a registered mask
+instead of the row number, formed from the picked one-hot row. The mask
+then waited for the pick's bank choice and a 32-bit prefix OR::
+
+    u_stage.candidate_pick[3][4]  ->  u_stage.row_above[3][27]  -285.0 ps  23 levels
+
+It was reverted. The following table gives both runs.
+
+=========================  ==========  ==========  ==========
+Run                        WNS (ps)    TNS (ns)    Hold (ps)
+=========================  ==========  ==========  ==========
+Exhausted slots registered -77.2       -4.8        +17.1
+Mask of rows above         -285.0      -24.8       +19.2
+=========================  ==========  ==========  ==========
+
+Placed timing therefore stays outside the bar of about -45 ps, at
+-77.2 ps on the drain search start and -31.9 ps on the window's hazard
+compare. A mask of rows above formed per bank ahead of the bank choice, so
+that only a 4:1 multiplexer follows the pick, is the next change. Not run:
 clock tree, routing, extraction.

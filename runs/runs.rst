@@ -27,6 +27,8 @@ Upright store               placement    -99.2       -12.8        +17.1     0.09
 Issue pauses for descriptor  placement    -96.6       -5.6         +17.3     < 0.1       -      -              place_late.rst
 Slot offer without mask     placement    -105.9      -12.7        +19.3     < 0.1       -      9,223.8        place_late.rst
 Drain mask in pick stage    placement    -137.6      -34.7        +16.6     < 0.1       -      -              place_late.rst
+Exhausted slots registered  placement    -77.2       -4.8         +17.1     < 0.1       -      9,227.6        place_late.rst
+Mask of rows above          placement    -285.0      -24.8        +19.2     < 0.1       -      -              place_late.rst
 ==========================  ===========  ==========  ===========  ========  ==========  =====  =============  =====================
 
 DRC counts are markers of the platform deck in a window around the

@@ -12,7 +12,8 @@ CXL controller (north) and the memory fabric (south).
 
 ![placed layout](runs/place.png)
 
-The placement above is that of the run named in the table below: west
+The density picture above is that of the placement at 35575ff
+(`runs/place_late.rst`): west
 region with the upright descriptor store and the scoreboard pair, the
 window in the middle, the four staging banks and their two channels in the
 east half.
@@ -24,13 +25,13 @@ The targets come from the customer's requirements and the locked limits in
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| eng_clk setup at SS (889 ps, OCV, 27 ps uncertainty) | slack >= 0 routed; about -45 ps placed | -105.9 ps placed, ideal clocks | `runs/place_late.rst`, 35575ff |
-| Hold at SS | slack >= 0 | +19.3 ps placed, ideal clocks (FF not run) | `runs/place_late.rst`, 35575ff |
-| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, 35575ff |
-| Tier swaps, chains, hot destinations | reported | 148, 135.6, 128 cycles a page | bench, 35575ff |
+| eng_clk setup at SS (889 ps, OCV, 27 ps uncertainty) | slack >= 0 routed; about -45 ps placed | -77.2 ps placed, ideal clocks (TNS -4.8 ns) | `runs/place_late.rst`, c94591a |
+| Hold at SS | slack >= 0 | +17.1 ps placed, ideal clocks (FF not run) | `runs/place_late.rst`, c94591a |
+| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, c94591a |
+| Tier swaps, chains, hot destinations | reported | 152.9, 135.6, 124.9 cycles a page | bench, c94591a |
 | Commit latency | 6 eng_clk + 5 cxl_clk cycles (10,334 ps) | 6,488 ps | bench `test=latency`, 35575ff |
-| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 63,544 at 24 entries (56,842 without buffers) | `runs/window_entries.rst`, `make synth` at 35575ff |
-| Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um) at 44.5% | `runs/floorplan_upright.rst`, 35575ff |
+| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 63,840 at 24 entries (57,110 without buffers) | `runs/window_entries.rst`, `make synth` at c94591a |
+| Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um) at 44.7% | `make floorplan` at c94591a |
 | SLVT share | at most 32% of cells | 4 cells (0.0%) placed | `runs/place_late.rst` |
 | Routing layers | M1 to M7, power on M8 and M9 | set in `flow/config.tcl`; not routed | |
 | eng_clk insertion and skew | 350 ps and 80 ps at SS and FF | not built | |
@@ -51,12 +52,12 @@ and so does the early sign-off of the placed database.
 
 Open, each with its figure in `signoff/pending`:
 
-- Placed setup slack at SS is -105.9 ps, on the staging drain search,
-  against the bar of about -45 ps for the trial netlist.
-- Starting utilization is 44.5% against 54%. The descriptor store cannot be
+- Placed setup slack at SS is -77.2 ps, on the start of the staging drain
+  search, against the bar of about -45 ps for the trial netlist.
+- Starting utilization is 44.7% against 54%. The descriptor store cannot be
   routed turned a quarter (`runs/desc_store_trial.rst`), so it stands
   upright and sets the height of the 5:1 core.
-- The cell count is 27% above the estimate of 50,000 at the smallest window
+- The cell count is 28% above the estimate of 50,000 at the smallest window
   that the plan allows.
 - Nothing downstream of placement exists yet: scan stitching, the eng_clk
   trunk and regional trees, routing, GDS, the full sign-off in both modes,
