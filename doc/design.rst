@@ -324,17 +324,17 @@ fall into them through their pins and macros.
 
 The macros stand as given in the following table (die coordinates).
 
-=============================  ======  ===========  ===========  ======
-Macro                          Orient  x (um)       y (um)       Pins
-=============================  ======  ===========  ===========  ======
-Descriptor store               MY      17.2..33.9   1.1..85.1    east
-Scoreboard 0                   MY      69.4..77.8   53.6..87.2   east
-Scoreboard 1                   R0      96.1..104.4  53.6..87.2   west
-Staging bank 0                 MY      254.7..288.0 1.1..47.9    east
-Staging bank 1                 R0      308.0..341.2 1.1..47.9    west
-Staging bank 2                 MY      345.2..378.5 1.1..47.9    east
-Staging bank 3                 R0      398.5..431.7 1.1..47.9    west
-=============================  ======  ===========  ===========  ======
+================  ====  ============  ==========  ====
+Macro Orient x    (um)  y             (um)        Pins
+================  ====  ============  ==========  ====
+Descriptor store  MY    17.2..33.9    1.1..85.1   east
+Scoreboard 0      MY    69.4..77.8    53.6..87.2  east
+Scoreboard 1      R0    96.1..104.4   53.6..87.2  west
+Staging bank 0    MY    254.7..288.0  1.1..47.9   east
+Staging bank 1    R0    308.0..341.2  1.1..47.9   west
+Staging bank 2    MY    345.2..378.5  1.1..47.9   east
+Staging bank 3    R0    398.5..431.7  1.1..47.9   west
+================  ====  ============  ==========  ====
 
 The store blocks M1 to M4 over the full height, so a band of rows 14.15 um
 wide west of it holds ``pme_regs`` and the AHB port cells, and the settings

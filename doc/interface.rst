@@ -219,21 +219,21 @@ may access the block from the first cycle after ``fab_rst_n`` rises.
 The registers are listed in the following table. Fields not shown read as
 zero and ignore writes. Reset values are those after ``fab_rst_n``.
 
-======  ===============  ======  =========  ============================================================
-Offset  Name             Access  Reset      Fields
-======  ===============  ======  =========  ============================================================
-0x00    ``CTRL``         RW      0          0 ``ENABLE``
-0x04    ``STATUS``       RO/W1C  see text   0 ``ENG_IN_RESET``, 1 ``ENG_RESET_SEEN`` (W1C),
-                                            2 ``BUSY``, 3 ``RUNNING``, 4 ``FORWARD_PENDING``
-0x08    ``RING_BASE_LO`` RW      0          31:6 ring base byte address bits 31:6
-0x0C    ``RING_BASE_HI`` RW      0          19:0 ring base byte address bits 51:32
-0x10    ``RING_SIZE``    RW      2          4:0 log2 of the ring size in descriptors
-0x14    ``PRODUCER``     RW      0          15:0 producer index
-0x18    ``START``        RW      0          15:0 ring index at which fetching starts
-0x1C    ``CONSUMER``     RO      0          15:0 ring index of the next descriptor to be admitted
-0x20    ``COMMITTED``    RO      0          31:0 pages committed since the last engine reset
-0x24    ``LOST``         RO      0          15:0 commit records discarded by a one-sided reset
-======  ===============  ======  =========  ============================================================
+======  ================  ======  =========  ============================================================
+Offset  Name              Access  Reset      Fields
+======  ================  ======  =========  ============================================================
+0x00    ``CTRL``          RW      0          0 ``ENABLE``
+0x04    ``STATUS``        RO/W1C  see text   0 ``ENG_IN_RESET``, 1 ``ENG_RESET_SEEN`` (W1C),
+                                             2 ``BUSY``, 3 ``RUNNING``, 4 ``FORWARD_PENDING``
+0x08    ``RING_BASE_LO``  RW      0          31:6 ring base byte address bits 31:6
+0x0C    ``RING_BASE_HI``  RW      0          19:0 ring base byte address bits 51:32
+0x10    ``RING_SIZE``     RW      2          4:0 log2 of the ring size in descriptors
+0x14    ``PRODUCER``      RW      0          15:0 producer index
+0x18    ``START``         RW      0          15:0 ring index at which fetching starts
+0x1C    ``CONSUMER``      RO      0          15:0 ring index of the next descriptor to be admitted
+0x20    ``COMMITTED``     RO      0          31:0 pages committed since the last engine reset
+0x24    ``LOST``          RO      0          15:0 commit records discarded by a one-sided reset
+======  ================  ======  =========  ============================================================
 
 The read-write registers are settings. A read of a setting returns the value
 last written over AHB, or its reset value. ``CONSUMER``, ``COMMITTED``,
@@ -350,7 +350,8 @@ acknowledgement of an idle engine
 Beats of several lines interleaved              Every beat is accepted in the cycle it arrives.
 An AHB write and a status read in one cycle     The read returns the copy held before the cycle.
 An AHB write to a setting being forwarded       The new value is forwarded after the current one.
-Two AHB writes to one setting before forwarding Only the latest value is forwarded.
+Two AHB writes to one setting before            Only the latest value is forwarded.
+forwarding
 Writes to several settings                      Forwarded one at a time, ``CTRL`` last (4.4).
 ==============================================  ==============================================================
 

@@ -12,22 +12,22 @@ Edgero-PME unit interfaces
 The top level ``edgero_pme`` holds only instances and wires. Each unit below
 is one module in one file under ``rtl/``.
 
-====================  ===============  =========================================================
-Module                Clock            Contents
-====================  ===============  =========================================================
-``pme_regs``          fab, eng         AHB-Lite slave, settings, forwarding and status copy
-``pme_fetch``         eng, fetch gate  descriptor reads, landing buffer, descriptor store, candidate
-``pme_window``        eng, window gate entries, hazard check, admission, line read issue, read credits
-``pme_stage``         eng, stage gate  return pipeline, slot allocation, drain, write port, write credits
-``pme_complete``      eng, compl. gate scoreboard, scanner, commit metadata, commit queue write side
-``pme_commit_cdc``    cxl              commit queue read side, commit channel, lost count
-``pme_clock_gate``    eng              region enable register and ICG cell
-``pme_sync``          any              two-stage synchronizer, parameter ``WIDTH``
-``pme_reset_sync``    any              reset synchronizer: asynchronous assertion, two-stage release
-``pme_sram_desc``     fetch gate       wrapper of ``fakeram_256x128``
-``pme_sram_stage``    stage gate       wrapper of ``fakeram7_64x256``
-``pme_sram_score``    compl. gate      wrapper of ``fakeregfile_128x64``
-====================  ===============  =========================================================
+====================  ================  =============================================================
+Module                Clock             Contents
+====================  ================  =============================================================
+``pme_regs``          fab, eng          AHB-Lite slave, settings, forwarding and status copy
+``pme_fetch``         eng, fetch gate   descriptor reads, landing buffer, descriptor store, candidate
+``pme_window``        eng, window gate  entries, hazard check, admission, line read issue, read credits
+``pme_stage``         eng, stage gate   return pipeline, slot allocation, drain, write port, write credits
+``pme_complete``      eng, compl. gate  scoreboard, scanner, commit metadata, commit queue write side
+``pme_commit_cdc``    cxl               commit queue read side, commit channel, lost count
+``pme_clock_gate``    eng               region enable register and ICG cell
+``pme_sync``          any               two-stage synchronizer, parameter ``WIDTH``
+``pme_reset_sync``    any               reset synchronizer: asynchronous assertion, two-stage release
+``pme_sram_desc``     fetch gate        wrapper of ``fakeram_256x128``
+``pme_sram_stage``    stage gate        wrapper of ``fakeram7_64x256``
+``pme_sram_score``    compl. gate       wrapper of ``fakeregfile_128x64``
+====================  ================  =============================================================
 
 The parameter ``WINDOW_ENTRIES`` (24 to 48) is set on ``edgero_pme`` and
 passed to ``pme_window``, ``pme_stage`` and ``pme_complete``. ``ENTRY_BITS`` is

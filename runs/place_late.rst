@@ -89,12 +89,12 @@ then waited for the pick's bank choice and a 32-bit prefix OR::
 
 It was reverted. The following table gives both runs.
 
-=========================  ==========  ==========  ==========
-Run                        WNS (ps)    TNS (ns)    Hold (ps)
-=========================  ==========  ==========  ==========
-Exhausted slots registered -77.2       -4.8        +17.1
-Mask of rows above         -285.0      -24.8       +19.2
-=========================  ==========  ==========  ==========
+==========================  ==========  ==========  ==========
+Run                         WNS (ps)    TNS (ns)    Hold (ps)
+==========================  ==========  ==========  ==========
+Exhausted slots registered  -77.2       -4.8        +17.1
+Mask of rows above          -285.0      -24.8       +19.2
+==========================  ==========  ==========  ==========
 
 Placed timing therefore stays outside the bar of about -45 ps, at
 -77.2 ps on the drain search start and -31.9 ps on the window's hazard
