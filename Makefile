@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 PLACED      ?= $(BUILD)/place/place.odb
 PLACEMENT   ?= legal
 
-.PHONY: all synth scan floorplan pdn global place image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
+.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff scan-shift scan-shift-fails reset-sim check-reset-fails image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
 
 all: place
 
@@ -82,7 +82,14 @@ $(BUILD)/global/global.odb: $(BUILD)/global/inputs.sha256
 	@test $@ -nt $<
 	@grep -B2 'GPL-1001' $(BUILD)/global/global.log
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/global/global.odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/stitch/inputs.sha256: $(BUILD)/global/global.odb flow/stitch.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sha256
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch/stitch.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/stitch/stitch.odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
@@ -90,12 +97,63 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
 	@test $@ -nt $<
 	@head -4 $(BUILD)/place/timing.rpt
 
+$(BUILD)/trunk/inputs.sha256: $(BUILD)/place/place.odb flow/trunk.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/trunk/trunk.odb: $(BUILD)/trunk/inputs.sha256
+	$(OPENROAD) flow/trunk.tcl 2>&1 | tee $(BUILD)/trunk/trunk.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/trunk/trunk.odb flow/cts.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb flow/route.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb flow/final.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $@ -nt $<
+	@test -s $(BUILD)/final/final.gds
+
+$(BUILD)/views/inputs.sha256: $(BUILD)/final/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/views/done: $(BUILD)/views/inputs.sha256
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test -s $(BUILD)/views/$(DESIGN).lef
+	@touch $@
+
 synth:     $(BUILD)/synth/synth.v
 scan:      $(BUILD)/scan/scan.odb
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn:       $(BUILD)/pdn/pdn.odb
 global:    $(BUILD)/global/global.odb
+stitch:    $(BUILD)/stitch/stitch.odb
 place:     $(BUILD)/place/place.odb
+trunk:     $(BUILD)/trunk/trunk.odb
+cts:       $(BUILD)/cts/cts.odb
+route:     $(BUILD)/route/route.odb
+eco:       $(BUILD)/eco/eco.odb
+final:     $(BUILD)/final/final.odb
+views:     $(BUILD)/views/done
 
 image: $(BUILD)/place/place.odb
 	klayout -b -r flow/image.py -rd def=$(BUILD)/place/place.def -rd report=$(BUILD)/floorplan/floorplan.rpt \
@@ -127,10 +185,85 @@ check-floorplan-fails: $(PLACED)
 	done < tests/cases/floorplan_bad/expected.txt
 	@echo "check_floorplan refused the bad layout as expected"
 
-# CI: the flow through global placement, then the early sign-off and the
-# floorplan checks on that database
+# CI: the flow through global placement and chain stitching, then the early
+# sign-off and the floorplan checks on that database
 flow-ci:
-	$(MAKE) early check-floorplan check-floorplan-fails PLACED=$(BUILD)/global/global.odb PLACEMENT=global
+	$(MAKE) early check-floorplan check-floorplan-fails PLACED=$(BUILD)/stitch/stitch.odb PLACEMENT=global
+
+# ==========================================================================
+# Scan shift simulation
+# ==========================================================================
+
+# Netlist whose chains are shifted, the routed one in make signoff
+SHIFT_NETLIST ?= $(BUILD)/place/place.v
+
+scan-shift: $(SHIFT_NETLIST)
+	python3 scripts/scan_shift.py $< $(BUILD)/scan_shift
+
+# The broken chains of tests/cases/scan_broken must be refused, with each
+# of the faults that they were given.
+SCAN_BAD    := $(BUILD)/scan_broken
+
+scan-shift-fails: $(SHIFT_NETLIST)
+	@mkdir -p $(SCAN_BAD)
+	python3 tests/cases/scan_broken/break.py $< $(SCAN_BAD)/broken.v
+	! python3 scripts/scan_shift.py $(SCAN_BAD)/broken.v $(SCAN_BAD) > $(SCAN_BAD)/check.log 2>&1
+	@grep FAIL $(SCAN_BAD)/check.log
+	@while read -r finding; do \
+		grep -qF "$$finding" $(SCAN_BAD)/check.log || { echo "missing: $$finding"; exit 1; }; \
+	done < tests/cases/scan_broken/expected.txt
+	@echo "scan_shift refused the broken chains as expected"
+
+# ==========================================================================
+# Reset simulation
+# ==========================================================================
+
+RESET_SIM   := python3 scripts/reset_sim.py
+NETLIST     ?= $(BUILD)/synth/synth.v
+CHAINS      ?=
+
+# Four-state power-up reset in Icarus, on the RTL and on a netlist. Both
+# run before the result is given. CHAINS=--chains for a netlist whose scan
+# chains are stitched, because scan_out then carries flop data.
+reset-sim: $(NETLIST)
+	@status=0; \
+	$(RESET_SIM) --build $(BUILD)/reset_sim/rtl rtl || status=1; \
+	$(RESET_SIM) --build $(BUILD)/reset_sim/netlist netlist $(NETLIST) $(CHAINS) || status=1; \
+	exit $$status
+
+# The RTL with the commit channel's valid left without its reset must be
+# refused, naming cmt_valid.
+RESET_BAD   := $(BUILD)/reset_bad
+
+check-reset-fails:
+	@rm -rf $(RESET_BAD)
+	@mkdir -p $(RESET_BAD)
+	@cp -r rtl $(RESET_BAD)/
+	patch -s -p1 -d $(RESET_BAD) < tests/cases/reset_bad/cmt_valid.patch
+	! $(RESET_SIM) --root $(RESET_BAD) --build $(RESET_BAD)/sim rtl > $(RESET_BAD)/reset_sim.log 2>&1
+	@grep FAIL $(RESET_BAD)/reset_sim.log
+	@while read -r finding; do \
+		grep -qF "$$finding" $(RESET_BAD)/reset_sim.log || { echo "missing: $$finding"; exit 1; }; \
+	done < tests/cases/reset_bad/expected.txt
+	@echo "reset_sim refused the RTL without the cmt_valid reset as expected"
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# Everything from a clean checkout to GDS and the views, then the sign-off
+# command and the project's own checks on the final database. Every check
+# runs before the result is given, and the run's length is recorded.
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) views || exit 1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) trunk-report || status=1; \
+	$(MAKE) scan-shift scan-shift-fails SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
+	$(MAKE) reset-sim NETLIST=$(BUILD)/final/final.v CHAINS=--chains || status=1; \
+	$(MAKE) check-floorplan PLACED=$(BUILD)/final/final.odb || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status" | tee $(BUILD)/signoff_time.txt; \
+	exit $$status
 
 # ==========================================================================
 # Models and tests
@@ -144,7 +277,8 @@ test:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/test/bench
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/test/mutants
 	$(MAKE) flow-ci
-	@echo "test: 3 passed, 0 failed"
+	$(MAKE) reset-sim check-reset-fails
+	@echo "test: 4 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -88,14 +88,24 @@ set_output_delay {*}$fab_reference -min 0    $ahb_outputs
 # Scan ports
 # ==========================================================================
 
-# The chains carry nothing while scan_en is low. Their ports take their
-# chain's clock with no outside delay, so that none is left unconstrained.
-set_input_delay  {*}$eng_reference 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay {*}$eng_reference 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$cxl_reference 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$cxl_reference 0 [get_ports {scan_out[16]}]
-set_input_delay  {*}$fab_reference 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$fab_reference 0 [get_ports {scan_out[17]}]
+# The chains carry nothing while scan_en is low, but scan_out still follows
+# the last flop of its chain. Each chain's ports take the budget of the
+# functional interface on its clock.
+set eng_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set eng_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+set_input_delay  {*}$eng_reference -max 360  $eng_scan_inputs
+set_input_delay  {*}$eng_reference -min 0    $eng_scan_inputs
+set_output_delay {*}$eng_reference -max 360  $eng_scan_outputs
+set_output_delay {*}$eng_reference -min 0    $eng_scan_outputs
+set_input_delay  {*}$cxl_reference -max 450  [get_ports {scan_in[16]}]
+set_input_delay  {*}$cxl_reference -min 0    [get_ports {scan_in[16]}]
+set_output_delay {*}$cxl_reference -max 450  [get_ports {scan_out[16]}]
+set_output_delay {*}$cxl_reference -min 0    [get_ports {scan_out[16]}]
+set_input_delay  {*}$fab_reference -max 1100 [get_ports {scan_in[17]}]
+set_input_delay  {*}$fab_reference -min 0    [get_ports {scan_in[17]}]
+set_output_delay {*}$fab_reference -max 1100 [get_ports {scan_out[17]}]
+set_output_delay {*}$fab_reference -min 0    [get_ports {scan_out[17]}]
 
 # ==========================================================================
 # Resets

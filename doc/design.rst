@@ -412,7 +412,35 @@ and reset synchronizers, the register forwarding and status handshakes, the
 engine-side settings, the commit queue pointers and the port registers of
 the read return, credit and acknowledgement channels, which have no ready.
 
-7. Power and timing plan
+7. Scan
+=======
+
+Every register except the synchronizers' first stages is a scan flop
+(SDFH, with a multiplexed scan input and an inverted output). The flops are
+swapped after synthesis and stitched after global placement by the
+project's own scripts, because the tools' scan insertion does not serve
+ASAP7. The chains are given in the following table.
+
+==========  ===========  ===========  ==========================================
+Chains      Clock        Length       Pins
+==========  ===========  ===========  ==========================================
+0 to 15     ``eng_clk``  716 or 717   north edge, above the part of the strip
+                                      that each chain covers
+16          ``cxl_clk``  111          north edge, beside the commit channel
+17          ``fab_clk``  273          west end, beside the register port
+==========  ===========  ===========  ==========================================
+
+The engine flops are split into 16 runs of equal length by x, and each run
+is ordered as a serpentine, so the chain wire stays short. A chain never
+crosses a clock domain, and the gated and ungated engine registers count as
+one domain because they share ``eng_clk`` ahead of the gates. Every stage
+inverts, so a chain of even length returns its input unchanged. With
+``scan_en`` high every regional clock gate is forced on. Shift paths are
+timed and hold-repaired in the flow like functional paths, so no lockup
+latch is used. The lengths are those of the current netlist (11,854 scan
+flops) and are reported by the stitching stage.
+
+8. Power and timing plan
 ========================
 
 Power is carried on M8 and M9, with M1 rails, M2 followpins and sparse M5
@@ -427,10 +455,10 @@ scripts. The hazard check, the issue pick, the drain pick and every macro
 output path are each designed to close in one cycle at the slow corner with
 scan flops, clock gates, 5% OCV and uncertainty in.
 
-8. Verification
+9. Verification
 ===============
 
-8.1 Protocol models
+9.1 Protocol models
 -------------------
 
 The ordering rules were model-checked in Murphi before the window's RTL was
@@ -484,7 +512,7 @@ scheduler, and takes at most one read-side and one write-side event a
 cycle. Sizes are far below the real 64 lines, 16 queues, 128 slots and 24
 entries.
 
-8.2 Testbench
+9.2 Testbench
 -------------
 
 The top-level testbench is written from the interface

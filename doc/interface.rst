@@ -31,7 +31,11 @@ Clock         Period       Ports timed by it
 In scan shift mode the three clock ports carry ``scan_clk`` (10 ns).
 
 Every transfer on a port is sampled on the rising edge of its clock. All
-ports are active high except the resets.
+ports are active high except the resets. Address, tag and data outputs are
+undefined while their valid is low, and ``ahb_hrdata`` is undefined outside
+the data phase of a read, so a four-state simulation may show them unknown
+after reset. Valid, ready and response outputs are never unknown once the
+reset of their clock has ended.
 
 2. Descriptor format
 ====================

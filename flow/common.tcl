@@ -30,6 +30,21 @@ proc read_libs {} {
     }
 }
 
+# Both sign-off corners, for hold repair and for the views of each corner.
+# The macros have one typical view, which serves at both.
+proc read_libs_corners {} {
+    suppress_message STA 1212
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach file [cell_libs $corner $::place_flavours] {
+            read_liberty -corner $corner $file
+        }
+        foreach file [macro_libs] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
 proc set_rc {} {
     source $::platform_dir/setRC.tcl
 

@@ -155,3 +155,113 @@ set place_density     0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set slvt_share_max    0.32
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Share of each layer's global-route capacity held back. Only the router
+# reads these, so placement density is not inflated by them.
+set route_adjustments {
+    M2  0.50
+    M3  0.35
+    M4  0.25
+    M5  0.25
+    M6  0.20
+    M7  0.20
+}
+set congestion_iterations 100
+
+# Trunk nets, as the trunk stage lists them, and the layers that they keep
+set trunk_nets_file   trunk/trunk_nets.txt
+set trunk_layers      {M6 M7}
+
+set route_end_iter    64
+
+# ECO round on the routed database, margins in ps. Hold keeps some slack
+# for the top, where flat timing read a block's hold a few ps worse.
+set eco_setup_margin   0
+set eco_hold_margin    10
+set eco_buffer_percent 2
+
+# ==========================================================================
+# Final
+# ==========================================================================
+
+# The platform's fill cells, decap included, in every placed flavour
+set fill_cells {}
+foreach flavour $place_flavours {
+    set tag [string map {VT ""} $flavour]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# Stream of the final DEF, with the SRAM abstracts left as empty cells
+set klayout_tech      $platform_dir/KLayout/asap7.lyt
+set stream_script     /opt/orfs/flow/util/def2stream.py
+set gds_allow_empty   {fake.*}
+
+set rcx_rules         $platform_dir/rcx_patterns.rules
+
+# ==========================================================================
+# Clock trunk
+# ==========================================================================
+
+# Region, its clock gate and its unit. Ungated registers of other
+# instances join the nearest region.
+set clock_regions {
+    fetch       u_fetch_gate     u_fetch
+    window      u_window_gate    u_window
+    staging     u_stage_gate     u_stage
+    completion  u_complete_gate  u_complete
+}
+
+# Ports whose first and last registers form the port leaf groups
+set memory_inputs     {mem_rd_crd_* mem_rd_ret_* mem_wr_crd_* mem_wr_ack_*}
+set memory_outputs    {mem_rd_req_* mem_wr_req_* mem_wr_dat_*}
+
+set trunk_buffer      BUFx12f_ASAP7_75t_SL
+set tap_buffer        BUFx6f_ASAP7_75t_SL
+set leaf_buffer       BUFx12f_ASAP7_75t_SL
+set pad_buffers       {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set repeater_distance 60.0
+
+# Registers of one kind in a region are cut into slices along the strip no
+# wider than this, each with a driver of its own, because the placement
+# spreads some units over most of the strip.
+set cluster_span      110.0
+
+# The kit's deck refuses M6 and M7 wires of an even multiple of the least
+# width (M6.W.3, M7.W.3) and vias narrower than their wire, so the trunk
+# rule doubles the spacing and keeps the width.
+set trunk_ndr_name    trunk_double_spacing
+set trunk_ndr_spacing {M6 *2 M7 *2}
+
+set tap_window_ps     15
+set port_window_ps    20
+
+# Targets of the trunk report, at both corners
+set insertion_max_ps  350
+set skew_max_ps       80
+set gated_share_min   0.85
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Tree wires are estimated as M5, not as the platform's 51 ohm/um.
+set cts_wire_layer    M5
+set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer   BUFx12f_ASAP7_75t_SL
+
+# Clocks that get ordinary trees from their ports
+set other_clocks      {cxl_clk fab_clk}
+
+# Leaf groups are padded until their mean arrivals lie this close.
+set leaf_window_ps    12
+
+# Repair after the trees, margins in ps
+set setup_margin_ps   0
+set hold_margin_ps    5
+set repair_buffer_percent 10

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $build_dir/global/global.odb
+read_db $build_dir/stitch/stitch.odb
 read_libs
 set_rc
 
@@ -23,7 +23,11 @@ estimate_parasitics -placement
 # ==========================================================================
 
 repair_design
-detailed_placement
+
+# Global placement leaves some cells over the staging banks, up to 26 um
+# from the nearest free row, and the default search of 500 sites failed on
+# one of them (DPL-0036). Twice that width reaches past a bank.
+detailed_placement -max_displacement {54 27}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

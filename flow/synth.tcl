@@ -89,7 +89,11 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 
-abc -D $clock_period_ps -constr $constr {*}$liberty_args {*}$dont_use_args
+# ABC times only the logic between registers. The scan flop's clock to QN
+# (up to 99 ps at SS), its setup (42 ps) and the clock uncertainty (27 ps)
+# are taken off the period, or area recovery spends them on ripple chains.
+set abc_delay_ps [expr {$clock_period_ps - 99 - 42 - 27}]
+abc -D $abc_delay_ps -constr $constr {*}$liberty_args {*}$dont_use_args
 opt_clean
 
 # ==========================================================================

@@ -323,20 +323,20 @@ module pme_complete #(
 
     // Both resets must be seen for seven cycles before the pointer is
     // cleared. The read side then sees both as well and follows the clear
-    // instead of reading it as a jump.
-    logic [2:0] both_cycles;
+    // instead of reading it as a jump. The cycles are counted in a
+    // thermometer rather than a binary counter, because a counter that
+    // powers up unknown stays unknown in a four-state netlist simulation.
+    logic [6:0] both_cycles;
     logic       pointer_clear;
 
     always_ff @(posedge clk) begin
-        if (eng_reset && cxl_reset_in_eng) begin
-            if (both_cycles != 3'd7)
-                both_cycles <= both_cycles + 3'd1;
-        end
+        if (eng_reset && cxl_reset_in_eng)
+            both_cycles <= {both_cycles[5:0], 1'b1};
         else
-            both_cycles <= 3'd0;
+            both_cycles <= 7'd0;
     end
 
-    assign pointer_clear = eng_reset & cxl_reset_in_eng & (both_cycles == 3'd7);
+    assign pointer_clear = eng_reset & cxl_reset_in_eng & both_cycles[6];
 
     // Write pointer
     always_ff @(posedge clk) begin

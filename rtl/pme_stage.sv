@@ -60,26 +60,13 @@ module pme_stage #(
     end
   endfunction
 
-  // Round robin over 32 rows. The rows above the last pick are placed in
-  // front of all rows, and one lowest-set-bit search covers both copies.
-  function automatic logic [31:0] round_robin(input logic [31:0] request,
-                                              input logic [31:0] above);
-    logic [63:0] doubled;
-    logic [15:0] group_any;
-    logic [63:0] one_hot;
-    logic        seen;
-    doubled = {request, request & above};
-    for (int group = 0; group < 16; group++)
-      group_any[group] = |doubled[4 * group +: 4];
-    for (int group = 0; group < 16; group++) begin
-      seen = |(group_any & ((16'd1 << group) - 16'd1));
-      for (int offset = 0; offset < 4; offset++) begin
-        one_hot[4 * group + offset] = doubled[4 * group + offset] && !seen;
-        seen = seen || doubled[4 * group + offset];
-      end
-    end
-    for (int row = 0; row < 32; row++)
-      round_robin[row] = one_hot[row] || one_hot[row + 32];
+  // rows after the lowest set bit, by a log-depth prefix OR
+  function automatic logic [31:0] rows_after(input logic [31:0] vector);
+    logic [31:0] seen;
+    seen = vector;
+    for (int span = 1; span < 32; span = span * 2)
+      seen = seen | (seen << span);
+    rows_after = seen << 1;
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] one_hot);
@@ -414,12 +401,14 @@ module pme_stage #(
   // search.
   logic [127:0] slot_ready;
   logic [31:0]  bank_request [4];
-  logic [31:0]  bank_above [4];
+  logic [31:0]  request_above [4];
   logic [31:0]  bank_pick [4];
+  logic [31:0]  bank_after [4];
   logic [3:0]   bank_found;
-  logic [4:0]   last_row [4];
+  logic [31:0]  row_above [4];
   logic [3:0]   candidate_valid;
   logic [31:0]  candidate_pick [4];
+  logic [31:0]  candidate_after [4];
 
   always_comb begin
     for (int slot = 0; slot < 128; slot++)
@@ -429,10 +418,21 @@ module pme_stage #(
     for (int bank = 0; bank < 4; bank++) begin
       for (int row = 0; row < 32; row++) begin
         bank_request[bank][row] = slot_ready[4 * row + bank];
-        bank_above[bank][row]   = 5'(row) > last_row[bank];
       end
-      bank_found[bank] = |bank_request[bank];
-      bank_pick[bank]  = round_robin(bank_request[bank], bank_above[bank]);
+      bank_found[bank]    = |bank_request[bank];
+      request_above[bank] = bank_request[bank] & row_above[bank];
+
+      // Round robin over 32 rows. The rows above the last pick and all rows
+      // are searched side by side, and the first search wins when it finds
+      // a row. One search over both copies in series mapped to a ripple of
+      // 16 groups.
+      if (|request_above[bank]) begin
+        bank_pick[bank]  = first_set(request_above[bank]);
+        bank_after[bank] = rows_after(request_above[bank]);
+      end else begin
+        bank_pick[bank]  = first_set(bank_request[bank]);
+        bank_after[bank] = rows_after(bank_request[bank]);
+      end
     end
   end
 
@@ -444,8 +444,10 @@ module pme_stage #(
   end
 
   always_ff @(posedge gclk) begin
-    for (int bank = 0; bank < 4; bank++)
-      candidate_pick[bank] <= bank_pick[bank];
+    for (int bank = 0; bank < 4; bank++) begin
+      candidate_pick[bank]  <= bank_pick[bank];
+      candidate_after[bank] <= bank_after[bank];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -517,14 +519,19 @@ module pme_stage #(
                           && candidate_pick[slot % 4][slot / 4];
   end
 
+  // The rows after each candidate are registered with it, so the pick only
+  // enables one bank's mask. Formed behind the pick, the prefix OR of the
+  // mask waited for the bank choice.
   always_ff @(posedge gclk) begin
     if (reset) begin
       last_bank <= '0;
       for (int bank = 0; bank < 4; bank++)
-        last_row[bank] <= '0;
+        row_above[bank] <= 32'hffff_fffe;
     end else if (pick_fire) begin
-      last_bank           <= pick_bank;
-      last_row[pick_bank] <= candidate_row[pick_bank];
+      last_bank <= pick_bank;
+      for (int bank = 0; bank < 4; bank++)
+        if (pick_bank == 2'(bank))
+          row_above[bank] <= candidate_after[bank];
     end
   end
 

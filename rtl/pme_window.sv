@@ -174,10 +174,43 @@ module pme_window #(
             if (admit && free_select[i]) begin
                 entry_source[i]      <= cand_source;
                 entry_destination[i] <= cand_destination;
-                entry_wait[i]        <= cand_match;
-            end else begin
-                entry_wait[i]        <= entry_wait[i] & ~retire_hit;
             end
+        end
+    end
+
+    // The match vector of an admitted page is registered once and copied
+    // into its entry one cycle later, and the pick reads that register in
+    // the meantime. Steering the compare into every row of entry_wait put a
+    // fanout of WINDOW_ENTRIES behind each 40-bit compare.
+    logic [WINDOW_ENTRIES-1:0] admit_select;
+    logic [WINDOW_ENTRIES-1:0] admit_match;
+    logic [WINDOW_ENTRIES-1:0] wait_clear;
+
+    always_ff @(posedge gclk) begin
+        if (reset) begin
+            admit_select <= '0;
+        end else begin
+            admit_select <= admit ? free_select : '0;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        admit_match <= cand_match;
+    end
+
+    always_ff @(posedge gclk) begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            if (admit_select[i]) begin
+                entry_wait[i] <= admit_match & ~retire_hit;
+            end else begin
+                entry_wait[i] <= entry_wait[i] & ~retire_hit;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+            wait_clear[i] = admit_select[i] ? admit_match == '0 : entry_wait[i] == '0;
         end
     end
 
@@ -250,7 +283,7 @@ module pme_window #(
         assign credit_ok    = read_waiting ? credit_above_two[entry_source_queue[i]]
                                            : credit_above_one[entry_source_queue[i]];
         assign eligible[i]  = entry_valid[i]
-            && entry_wait[i] == '0
+            && wait_clear[i]
             && lines_left
             && credit_ok
             && slot_ok[entry_destination_queue[i]];

@@ -11,25 +11,29 @@ slow corner with ideal clocks after placement. Hold is the worst hold slack
 at that corner. Overflow is that of global placement, since no run has
 been routed yet. A dash stands for a figure that the run did not reach.
 
-================================  =========  ======  ======  ========  ======  ====  ============  =====================
-Run Stage WNS (ps) TNS            (ns)       Hold    ps      Overflow  DRC     Area  (um2)         Record
-================================  =========  ======  ======  ========  ======  ====  ============  =====================
-Sizing, 24 to 48 entries          synthesis  -       -       -         -       -     8,137-12,914  window_entries.rst
-Store trial, turned global        rt.        -       -       -         -       217   -             desc_store_trial.rst
-Store trial, upright det.         route      -       -       -         -       248   -             desc_store_trial.rst
-32 entries, region fences global  pl.        -       -       -         0.194   -     -             place_regions.rst
-32 entries, no fences global      pl.        -       -       -         0.099   -     -             place_regions.rst
-32 entries, soft channels         placement  -278.7  -989.2  +18.9     0.099   -     -             place_regions.rst
-24 entries                        placement  -215.4  -272.0  +12.9     0.0997  -     9,246.7       place_24.rst
-24 entries, later RTL             placement  -232.6  -27.9   +11.6     0.0999  -     9,219.0       place_24.rst
-Upright store, CI flow global     pl.        -       -       -         0.0987  -     -             floorplan_upright.rst
-Upright store                     placement  -99.2   -12.8   +17.1     0.0997  -     9,337.8       floorplan_upright.rst
-Issue pauses for descriptor       placement  -96.6   -5.6    +17.3     < 0.1   -     -             place_late.rst
-Slot offer without mask           placement  -105.9  -12.7   +19.3     < 0.1   -     9,223.8       place_late.rst
-Drain mask in pick stage          placement  -137.6  -34.7   +16.6     < 0.1   -     -             place_late.rst
-Exhausted slots registered        placement  -77.2   -4.8    +17.1     < 0.1   -     9,227.6       place_late.rst
-Mask of rows above                placement  -285.0  -24.8   +19.2     < 0.1   -     -             place_late.rst
-================================  =========  ======  ======  ========  ======  ====  ============  =====================
+===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
+Run                          Stage           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)    Record
+===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
+Sizing, 24 to 48 entries     synthesis       -         -         -          -         -    8,137-12,914  window_entries.rst
+Store trial, turned          global route    -         -         -          -         217  -             desc_store_trial.rst
+Store trial, upright         detailed route  -         -         -          -         248  -             desc_store_trial.rst
+32 entries, region fences    global place    -         -         -          0.194     -    -             place_regions.rst
+32 entries, no fences        global place    -         -         -          0.099     -    -             place_regions.rst
+32 entries, soft channels    placement       -278.7    -989.2    +18.9      0.099     -    -             place_regions.rst
+24 entries                   placement       -215.4    -272.0    +12.9      0.0997    -    9,246.7       place_24.rst
+24 entries, later RTL        placement       -232.6    -27.9     +11.6      0.0999    -    9,219.0       place_24.rst
+Upright store, CI flow       global place    -         -         -          0.0987    -    -             floorplan_upright.rst
+Upright store                placement       -99.2     -12.8     +17.1      0.0997    -    9,337.8       floorplan_upright.rst
+Issue pauses for descriptor  placement       -96.6     -5.6      +17.3      < 0.1     -    -             place_late.rst
+Slot offer without mask      placement       -105.9    -12.7     +19.3      < 0.1     -    9,223.8       place_late.rst
+Drain mask in pick stage     placement       -137.6    -34.7     +16.6      < 0.1     -    -             place_late.rst
+Exhausted slots registered   placement       -77.2     -4.8      +17.1      < 0.1     -    9,227.6       place_late.rst
+Mask of rows above           placement       -285.0    -24.8     +19.2      < 0.1     -    -             place_late.rst
+Mask behind candidate        placement       -116.6    -6.0      +12.2      -         -    -             place_drain_search.rst
+Mask from the search         placement       -19.5     -0.1      +11.9      -         -    -             place_drain_search.rst
+Same, ABC at 721 ps          placement       +2.9      0.0       +16.7      -         -    -             place_drain_search.rst
+Stitched chains              placement       -4.6      -0.005    +17.0      0.099     -    9,407.7       place_drain_search.rst
+===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 DRC counts are markers of the platform deck in a window around the
 descriptor store. Area is the synthesized cell area for the sizing runs

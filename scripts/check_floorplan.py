@@ -316,7 +316,7 @@ if store:
           f"fetch cells centred at x {fetch_x:.3f}, east of the store's pin edge at {um(store.getBBox().xMax()):.3f}")
 
 chains = [places.get(f"scan_in[{chain}]", (None, math.nan))[1] for chain in range(16)]
-judge(all(b > a for a, b in zip(chains, chains[1:])) and chains[-1] - chains[0] > 0.8 * core_width,
+judge(all(b > a for a, b in zip(chains, chains[1:])),
       "pins", f"engine chain inputs from {chains[0]:.3f} to {chains[-1]:.3f}, in order along the strip")
 
 # ==========================================================================
@@ -345,6 +345,143 @@ judge(scan_flops > 0, "scan", f"{scan_flops} scan flops")
 judge(not plain, "scan", f"{len(plain)} plain flops outside the synchronizer first stages {plain[:3]}")
 judge(unlinked == 0, "scan", f"{unlinked} scan flops or clock gates with SE off scan_en")
 judge(len(gates) == 4, "scan", f"{len(gates)} regional clock gates {sorted(gates)}")
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+# Chains 0 to 15 shift on eng_clk, 16 on cxl_clk and 17 on fab_clk. The
+# engine chains differ in length by at most this share of their mean.
+chain_clocks = ["eng_clk"] * 16 + ["cxl_clk", "fab_clk"]
+chain_balance = 0.02
+
+
+def is_repeater(inst):
+    return re.match(r"(BUF|HB|INV|CKINV)", inst.getMaster().getName()) is not None
+
+
+def signal_pins(inst, output):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getSigType() == "SIGNAL" and (iterm.isOutputSignal() if output else iterm.isInputSignal())]
+
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(100):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif is_repeater(inst):
+            net = signal_pins(inst, False)[0].getNet()
+        else:
+            return None
+    return None
+
+
+# SI pins and scan_out ports that a net reaches through buffers and inverters.
+# Other ports and logic that a QN also feeds are no part of a chain.
+def chain_ends(net):
+    ends = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getName().replace("\\", "").startswith("scan_out["):
+                ends.append(bterm.getName().replace("\\", ""))
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith("SDFH"):
+                ends.append(inst)
+            elif iterm.isInputSignal() and is_repeater(inst):
+                frontier += [term.getNet() for term in signal_pins(inst, True)]
+    return ends
+
+
+def port_net(name):
+    bterm = block.findBTerm(name) or block.findBTerm(name.replace("[", "\\[").replace("]", "\\]"))
+    return bterm.getNet() if bterm else None
+
+
+scan_flop_names = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+chain_of = {}
+members = []
+complete = 0
+broken = []
+for chain in range(len(chain_clocks)):
+    net = port_net(f"scan_in[{chain}]")
+    flops = []
+    while True:
+        ends = chain_ends(net) if net else []
+        if len(ends) != 1 or isinstance(ends[0], str):
+            break
+        inst = ends[0]
+        if inst.getName() in chain_of:
+            break
+        chain_of[inst.getName()] = chain
+        flops.append(inst)
+        net = inst.findITerm("QN").getNet()
+    members.append(flops)
+    if len(ends) == 1 and ends[0] == f"scan_out[{chain}]" and flops:
+        complete += 1
+    elif len(broken) < 3:
+        broken.append(f"chain {chain} stops after {len(flops)} flops at {[str(end) if isinstance(end, str) else end.getName() for end in ends[:2]]}")
+judge(complete == len(chain_clocks), "chains",
+      f"{complete} of {len(chain_clocks)} chains run from scan_in to scan_out" + (f", {'; '.join(broken)}" if broken else ""))
+
+off_chain = sorted(scan_flop_names - set(chain_of))
+judge(not off_chain, "chains", f"scan flops on no chain, {len(off_chain)} of {len(scan_flop_names)}"
+      + (f", such as {off_chain[0]}" if off_chain else ""))
+
+first_stages = [inst.getName() for flops in members for inst in flops if first_stage.search(inst.getName())]
+judge(not first_stages, "chains", f"{len(first_stages)} synchronizer first stages on a chain"
+      + (f", such as {first_stages[0]}" if first_stages else ""))
+
+# A clock net holds thousands of pins, so each net is traced once.
+clock_of = {}
+crossing = []
+for chain, flops in enumerate(members):
+    clocks = set()
+    for inst in flops:
+        pin = inst.findITerm("CLK")
+        key = pin.getNet().getName() if pin.getNet() else None
+        if key not in clock_of:
+            clock_of[key] = clock_port(pin)
+        clocks.add(clock_of[key])
+    if clocks - {chain_clocks[chain]}:
+        crossing.append(f"chain {chain} on {sorted(str(clock) for clock in clocks)}")
+judge(not crossing, "chains", f"{len(crossing)} chains leave their clock domain" + (f", {'; '.join(crossing[:3])}" if crossing else ""))
+
+engine_lengths = [len(flops) for flops in members[:16]]
+mean_length = sum(engine_lengths) / len(engine_lengths)
+judge(max(engine_lengths) - min(engine_lengths) <= chain_balance * mean_length, "chains",
+      f"engine chain lengths {min(engine_lengths)} to {max(engine_lengths)}, within {chain_balance:.0%} of their mean {mean_length:.1f}")
+
+# Mean x of each engine chain that has flops, west to east like its ports
+centres = [sum(um(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in flops) / len(flops)
+           for flops in members[:16] if flops]
+judge(len(centres) > 1 and all(b > a for a, b in zip(centres, centres[1:])), "chains",
+      "engine chain centres in the order of their ports, x " + " ".join(f"{centre:.0f}" for centre in centres))
+
+# Each engine chain's pins stand above the part of the strip that it covers.
+apart = []
+for chain, flops in enumerate(members[:16]):
+    along = [um(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in flops]
+    if not along or not min(along) <= chains[chain] <= max(along):
+        apart.append(f"chain {chain} pin at {chains[chain]:.1f}")
+judge(not apart, "chains", f"{16 - len(apart)} of 16 engine chains below their pins" + (f", not {'; '.join(apart[:3])}" if apart else ""))
 
 # ==========================================================================
 # Routing and supply layers

@@ -56,6 +56,17 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# In func the scan ports are idle, but scan_out follows the last flop of its
+# chain. They take the memory ports' budget, the tightest of the three
+# interfaces whose clocks the chains use.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

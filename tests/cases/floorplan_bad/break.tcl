@@ -51,4 +51,64 @@ foreach inst [$block getInsts] {
     }
 }
 
+# First SI that a net reaches, through buffers
+proc next_scan_input {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set found [next_scan_input [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+proc head_of {chain} {
+    return [next_scan_input [[[ord::get_db_block] findBTerm "scan_in\\\[$chain\\\]"] getNet]]
+}
+
+# Input pin of the buffer that drives a scan_out port
+proc tail_of {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] findITerm A]
+        }
+    }
+    return ""
+}
+
+# Engine chain 3 cut at its first flop, whose SI takes its own QN again
+set first [head_of 3]
+$first disconnect
+$first connect [[[$first getInst] findITerm QN] getNet]
+
+# Last flop of the fab_clk chain clocked from eng_clk
+set last [[[tail_of 17] getNet] getITerms]
+foreach iterm $last {
+    if {[[$iterm getMTerm] getName] eq "QN"} {
+        set clock [[$iterm getInst] findITerm CLK]
+        $clock disconnect
+        $clock connect [$block findNet eng_clk]
+    }
+}
+
+# Engine chains 14 and 15 exchanged at both ends, out of order along the strip
+set heads [list [head_of 14] [head_of 15]]
+set head_nets [lmap iterm $heads { $iterm getNet }]
+set tails [list [tail_of 14] [tail_of 15]]
+set tail_nets [lmap iterm $tails { $iterm getNet }]
+foreach iterm [concat $heads $tails] {
+    $iterm disconnect
+}
+[lindex $heads 0] connect [lindex $head_nets 1]
+[lindex $heads 1] connect [lindex $head_nets 0]
+[lindex $tails 0] connect [lindex $tail_nets 1]
+[lindex $tails 1] connect [lindex $tail_nets 0]
+
 write_db $::env(BROKEN)
