@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 PLACED      ?= $(BUILD)/place/place.odb
 PLACEMENT   ?= legal
 
-.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff scan-shift scan-shift-fails reset-sim check-reset-fails image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
+.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff trunk-report check-trunk-fails scan-shift scan-shift-fails reset-sim check-reset-fails image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
 
 all: place
 
@@ -115,31 +115,39 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb flow/route.tcl $(COMMON) FORC
 	$(stamp)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E '^\[(ERROR|INFO GRT-0303)' || true
 	@test $@ -nt $<
+	@cat $(BUILD)/route/route.rpt
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
+# Last repairs on the routed database, as a scripted ECO round
+$(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log | grep -E '^\[(ERROR|INFO FLW)' || true
+$(BUILD)/route/eco.odb: $(BUILD)/route/eco.sha256
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/route/eco.log | grep -E '^\[ERROR' || true
 	@test $@ -nt $<
+	@cat $(BUILD)/route/eco.rpt
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb flow/final.tcl $(COMMON) FORCE
+# Fill and GDS go on the ECO's database.
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/eco.odb flow/final.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	ROUTED_DB=$(BUILD)/route/eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E '^\[(ERROR|INFO FLW)' || true
 	@test $@ -nt $<
 	@test -s $(BUILD)/final/final.gds
 
-$(BUILD)/views/inputs.sha256: $(BUILD)/final/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
+# Each timing view in a session of its own corner
+$(BUILD)/views/inputs.sha256: $(BUILD)/final/final.odb flow/views.tcl flow/views_timing.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/views/done: $(BUILD)/views/inputs.sha256
-	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views.log | grep -E '^\[(ERROR|INFO FLW)' || true
-	@test -s $(BUILD)/views/$(DESIGN).lef
-	@touch $@
+$(BUILD)/views/$(DESIGN)_FF.lib: $(BUILD)/views/inputs.sha256
+	$(OPENROAD) flow/views.tcl > $(BUILD)/views/views.log 2>&1 || { tail -20 $(BUILD)/views/views.log; exit 1; }
+	for corner in SS FF; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	@test $@ -nt $<
 
 synth:     $(BUILD)/synth/synth.v
 scan:      $(BUILD)/scan/scan.odb
@@ -151,9 +159,9 @@ place:     $(BUILD)/place/place.odb
 trunk:     $(BUILD)/trunk/trunk.odb
 cts:       $(BUILD)/cts/cts.odb
 route:     $(BUILD)/route/route.odb
-eco:       $(BUILD)/eco/eco.odb
+eco:       $(BUILD)/route/eco.odb
 final:     $(BUILD)/final/final.odb
-views:     $(BUILD)/views/done
+views:     $(BUILD)/views/$(DESIGN)_FF.lib
 
 image: $(BUILD)/place/place.odb
 	klayout -b -r flow/image.py -rd def=$(BUILD)/place/place.def -rd report=$(BUILD)/floorplan/floorplan.rpt \
@@ -189,6 +197,37 @@ check-floorplan-fails: $(PLACED)
 # sign-off and the floorplan checks on that database
 flow-ci:
 	$(MAKE) early check-floorplan check-floorplan-fails PLACED=$(BUILD)/stitch/stitch.odb PLACEMENT=global
+
+# ==========================================================================
+# Trunk report
+# ==========================================================================
+
+# Insertion, skew, tap balance, port registers and gated share of eng_clk.
+# TREE is the database judged; on the routed one set PARASITICS=extracted.
+TREE       ?= $(BUILD)/cts/cts.odb
+PARASITICS ?= estimated
+
+trunk-report: $(TREE)
+	DATABASE=$< TRUNK=$(BUILD)/trunk PARASITICS=$(PARASITICS) REPORT=$(basename $<)_trunk.rpt \
+		$(OPENROAD) scripts/trunk_report.tcl > $(basename $<)_trunk.log 2>&1 \
+		|| { sed -n '/^eng_clk tree/,$$p' $(basename $<)_trunk.log; tail -3 $(basename $<)_trunk.log; exit 1; }
+	@cat $(basename $<)_trunk.rpt
+
+# The broken copy of the tree from tests/cases/trunk_bad must fail the
+# trunk report, with each of the faults that it was given.
+TRUNK_BAD  := $(BUILD)/trunk_bad
+
+check-trunk-fails: $(BUILD)/cts/cts.odb
+	@mkdir -p $(TRUNK_BAD)
+	DATABASE=$< BROKEN=$(TRUNK_BAD)/cts.odb TRUNK=$(BUILD)/trunk \
+		$(OPENROAD) tests/cases/trunk_bad/break.tcl > $(TRUNK_BAD)/break.log 2>&1
+	! DATABASE=$(TRUNK_BAD)/cts.odb TRUNK=$(BUILD)/trunk PARASITICS=estimated REPORT=$(TRUNK_BAD)/trunk.rpt \
+		$(OPENROAD) scripts/trunk_report.tcl > $(TRUNK_BAD)/report.log 2>&1
+	@grep FAIL $(TRUNK_BAD)/report.log
+	@while read -r finding; do \
+		grep -qF "$$finding" $(TRUNK_BAD)/report.log || { echo "missing: $$finding"; exit 1; }; \
+	done < tests/cases/trunk_bad/expected.txt
+	@echo "trunk_report refused the broken tree as expected"
 
 # ==========================================================================
 # Scan shift simulation
@@ -258,7 +297,8 @@ signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) views || exit 1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) trunk-report || status=1; \
+	$(MAKE) trunk-report TREE=$(BUILD)/final/final.odb PARASITICS=extracted || status=1; \
+	$(MAKE) check-trunk-fails || status=1; \
 	$(MAKE) scan-shift scan-shift-fails SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(BUILD)/final/final.v CHAINS=--chains || status=1; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/final/final.odb || status=1; \

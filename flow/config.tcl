@@ -259,7 +259,7 @@ set cts_root_buffer   BUFx12f_ASAP7_75t_SL
 set other_clocks      {cxl_clk fab_clk}
 
 # Leaf groups are padded until their mean arrivals lie this close.
-set leaf_window_ps    12
+set leaf_window_ps    20
 
 # Repair after the trees, margins in ps
 set setup_margin_ps   0

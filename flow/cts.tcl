@@ -1,0 +1,473 @@
+# ==========================================================================
+# cts.tcl   Regional trees, leaf balance and timing repair
+# ==========================================================================
+
+source flow/common.tcl
+
+read_db $build_dir/trunk/trunk.odb
+read_libs_corners
+set_rc
+
+# Clocks stay ideal until the trees are built.
+read_constraints constraints/func.sdc
+
+set out_dir [stage_dir cts]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set report [open $out_dir/cts.rpt w]
+set start [clock seconds]
+
+proc note {format args} {
+    puts $::report [format $format {*}$args]
+    flush $::report
+}
+
+proc read_list {file} {
+    if {![file exists $file]} {
+        utl::error FLW 80 "$file is missing"
+    }
+    set handle [open $file]
+    set lines [lsearch -all -inline -not [split [string trim [read $handle]] \n] ""]
+    close $handle
+    return $lines
+}
+
+set trunk_nets [read_list $build_dir/trunk/trunk_nets.txt]
+set groups [read_list $build_dir/trunk/leaf_groups.txt]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Input pin through which a group's driver takes the clock
+proc driver_input {group} {
+    set inst [$::block findInst [lindex $group 3]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 81 "driver [lindex $group 3] of [lindex $group 0] is not in the database"
+    }
+    return [expr {[lindex $group 2] eq "gated" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+}
+
+# Tree wires as M5, trunk wires as their own layers
+proc estimate_clock_parasitics {} {
+    set_wire_rc -clock -layer $::cts_wire_layer
+    estimate_parasitics -placement
+    set_wire_rc -clock -layers $::trunk_layers
+    foreach name $::trunk_nets {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    set_wire_rc -clock -layer $::cts_wire_layer
+}
+
+# ==========================================================================
+# Trees
+# ==========================================================================
+
+# Every load on a gate's output but its registers (SRAM clock pins, spine
+# repeaters and slice drivers) leaves while the trees are built, or the
+# builder gives the SRAMs a tree of their own and takes the buffers for
+# sinks. They join again afterwards. Spine repeaters are untouchable from
+# the trunk stage on, so they are freed for the moment.
+set rejoin {}
+foreach group $groups {
+    lassign $group name region kind driver net
+    if {$kind ne "gated"} continue
+    foreach iterm [[$block findNet $net] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            lappend rejoin [list $iterm $net $region]
+            $iterm disconnect
+        } elseif {![$master isSequential]} {
+            lappend rejoin [list $iterm $net ""]
+            set inst [$iterm getInst]
+            set fixed [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $fixed
+        }
+    }
+}
+
+set_wire_rc -clock -layer $cts_wire_layer
+set clock_nets [concat [lmap group $groups { lindex $group 4 }] \
+    [lmap port $other_clocks { [[$block findBTerm $port] getNet] getName }]]
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -repair_clock_nets -dont_use_dummy_load
+
+# Flops and SRAM pins below a net, through buffers, and the nets that
+# feed them directly
+proc tree_below {net {stop {}}} {
+    set sinks {}
+    set leaves {}
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] in $stop} continue
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend stack [[output_of $inst] getNet]
+            } else {
+                lappend sinks $iterm
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return [list $sinks $leaves]
+}
+
+# Group drivers and spine repeaters bound each group's tree.
+set drivers [lmap group $groups { lindex $group 3 }]
+foreach inst [$block getInsts] {
+    if {[string match spine_* [$inst getName]]} {
+        lappend drivers [$inst getName]
+    }
+}
+
+# Each SRAM clock pin joins the leaf net of its region's gated trees whose
+# driver is nearest.
+foreach entry $rejoin {
+    lassign $entry iterm net region
+    if {$region eq ""} {
+        set inst [$iterm getInst]
+        set fixed [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [$block findNet $net]
+        $inst setDoNotTouch $fixed
+        continue
+    }
+    lassign [centre $iterm] x y
+    set best ""
+    foreach group $groups {
+        if {[lindex $group 1] ne $region || [lindex $group 2] ni {gated gated_far}} continue
+        foreach leaf [lindex [tree_below [$block findNet [lindex $group 4]] $drivers] 1] {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [centre [$driver getInst]] dx dy
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 82 "no leaf net for [[$iterm getInst] getName]"
+    }
+    $iterm connect $nearest
+    note "%-44s %-6s on %-36s %6.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$nearest getName] $best
+}
+
+# ==========================================================================
+# Leaf balance
+# ==========================================================================
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_clock_parasitics
+
+# Latest rising arrival at a pin, in ps, by corner
+proc arrivals {pin} {
+    get_property $pin arrival_max_rise
+    set found [dict create]
+    foreach vertex [sta::Pin_vertices $pin] {
+        if {$vertex eq "NULL"} continue
+        set paths [sta::Vertex_path_iterator $vertex rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set scene [lindex [sta::Path_tag $path] 1]
+            set value [expr {[sta::Path_arrival $path] * 1e12}]
+            if {![dict exists $found $scene] || $value > [dict get $found $scene]} {
+                dict set found $scene $value
+            }
+        }
+        $paths finish
+    }
+    foreach scene {SS FF} {
+        if {![dict exists $found $scene]} {
+            utl::error FLW 83 "no $scene clock arrival at [get_full_name $pin]"
+        }
+    }
+    return $found
+}
+
+# Register pins of each group, below its driver and short of the others
+set group_pins [dict create]
+foreach group $groups {
+    lassign $group name region kind driver net
+    set pins {}
+    foreach iterm [lindex [tree_below [$block findNet $net] $drivers] 0] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend pins [sta_pin $iterm]
+    }
+    if {![llength $pins]} {
+        utl::error FLW 84 "group $name has no register below it"
+    }
+    dict set group_pins $name $pins
+}
+
+# Mean, earliest and latest arrival of each group by corner
+proc group_arrivals {} {
+    set result [dict create]
+    dict for {name pins} $::group_pins {
+        foreach scene {SS FF} {
+            set values [lmap pin $pins { dict get [arrivals $pin] $scene }]
+            dict set result $name $scene [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+    }
+    return $result
+}
+
+proc mean_spread {values} {
+    set worst 0.0
+    foreach scene {SS FF} {
+        set means [lmap {name value} $values { lindex [dict get $value $scene] 0 }]
+        set worst [expr {max($worst, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+    }
+    return $worst
+}
+
+proc spread_table {title values} {
+    note ""
+    note "%s" $title
+    note "  %-24s %8s %8s %8s %8s %8s %8s" group "SS mean" "SS min" "SS max" "FF mean" "FF min" "FF max"
+    dict for {name value} $values {
+        note "  %-24s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name {*}[dict get $value SS] {*}[dict get $value FF]
+    }
+    note "  %-24s %8.1f" "spread of means" [mean_spread $values]
+}
+
+# A pad goes right after a group's driver, or after its last pad, and
+# takes over all of that output's loads but the other groups' drivers. A
+# gate's own pad so leaves its port driver alone.
+set heads [dict create]
+foreach group $groups {
+    dict set heads [lindex $group 0] [output_of [$block findInst [lindex $group 3]]]
+}
+set pads {}
+set group_pads [dict create]
+proc add_pad {name cell} {
+    set output [dict get $::heads $name]
+    set net [$output getNet]
+    set pad_name pad_leaf_${name}_[expr {[llength $::pads] + 1}]
+    lassign [centre [$output getInst]] x y
+    set pad [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $pad_name]
+    set master [$pad getMaster]
+    $pad setLocation [expr {round(($x + 1.0) * $::dbu) - [$master getWidth] / 2}] \
+        [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $::block clk_$pad_name]
+    $padded setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $::drivers} continue
+        $iterm disconnect
+        $iterm connect $padded
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded
+    dict set ::heads $name [$pad findITerm Y]
+    dict lappend ::group_pads $name $pad
+    lappend ::pads $pad_name
+}
+
+proc swap {inst master} {
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+}
+
+set before [group_arrivals]
+spread_table "Leaf groups after the tree builder (ps, late)" $before
+
+# Coarse: whole pads, as many as a group's mean lags the latest mean after
+# the trees by. The delay of one pad is read from the first that goes in.
+# Pads differ by a few ps with their load, so the first round stops short
+# of the target and the later ones round.
+set coarse [lindex $pad_buffers 2]
+set pad_delay 0.0
+set target [tcl::mathfunc::max {*}[lmap {name value} $before { lindex [dict get $value SS] 0 }]]
+for {set round 0} {$round < 5} {incr round} {
+    set values [group_arrivals]
+    if {$pad_delay == 0.0} {
+        set name [lindex [lsort -real -stride 2 -index {1 1 0} $values] 0]
+        set lag [expr {$target - [lindex [dict get $values $name SS] 0]}]
+        if {$lag < $leaf_window_ps / 2.0} break
+        add_pad $name $coarse
+        estimate_clock_parasitics
+        set pad_delay [expr {[lindex [dict get [group_arrivals] $name SS] 0] - [lindex [dict get $values $name SS] 0]}]
+        if {$pad_delay <= 0} {
+            utl::error FLW 85 "a pad added no delay to group $name"
+        }
+        note "  %-34s %8.1f ps" "delay of one $coarse pad at SS" $pad_delay
+        continue
+    }
+    set added 0
+    dict for {name value} $values {
+        set lag [expr {$target - [lindex [dict get $value SS] 0]}]
+        set count [expr {$round == 1 ? int(floor($lag / $pad_delay)) : round($lag / $pad_delay)}]
+        for {set index 0} {$index < $count} {incr index} {
+            add_pad $name $coarse
+            incr added
+        }
+    }
+    if {!$added} break
+    estimate_clock_parasitics
+}
+
+# Fine: every pad in every size, kept where the spread of means at the
+# worse corner shrinks. A group's registers move with the output of its
+# last pad, so the means follow from that pin alone here.
+set full [group_arrivals]
+set offsets [dict create]
+dict for {name head} $heads {
+    set at [arrivals [sta_pin $head]]
+    foreach scene {SS FF} {
+        dict set offsets $name $scene [expr {[lindex [dict get $full $name $scene] 0] - [dict get $at $scene]}]
+    }
+}
+
+proc quick_means {} {
+    set result [dict create]
+    dict for {name head} $::heads {
+        set at [arrivals [sta_pin $head]]
+        foreach scene {SS FF} {
+            dict set result $name $scene [list [expr {[dict get $at $scene] + [dict get $::offsets $name $scene]}]]
+        }
+    }
+    return $result
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    dict for {name list} $group_pads {
+        foreach inst $list {
+            set best_master [$inst getMaster]
+            set best [mean_spread [quick_means]]
+            foreach cell $pad_buffers {
+                swap $inst [[ord::get_db] findMaster $cell]
+                set value [mean_spread [quick_means]]
+                if {$value < $best - 0.05} {
+                    set best $value
+                    set best_master [$inst getMaster]
+                }
+            }
+            swap $inst $best_master
+        }
+    }
+}
+set balanced [group_arrivals]
+spread_table "Leaf groups after balance (ps, late)" $balanced
+note "  %-24s %8d" "pads added" [llength $pads]
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# Shift paths (SI) take hold repair too, so scan_en is left free.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_clock_parasitics
+
+proc timing_line {title} {
+    set line [format "  %-26s" $title]
+    foreach scene {SS FF} {
+        set corner [sta::find_scene $scene]
+        foreach min_max {max min} {
+            append line [format " %9.1f %11.1f" [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
+        }
+    }
+    note "%s" $line
+}
+
+note ""
+note "Timing (ps), placement estimates, clocks propagated"
+note "  %-26s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" "SS hold tns" \
+    "FF setup" "FF tns" "FF hold" "FF hold tns"
+timing_line "after the trees"
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $repair_buffer_percent
+timing_line "after setup repair"
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
+timing_line "after hold repair"
+set cells_hold [llength [$block getInsts]]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_clock_parasitics
+timing_line "after detailed placement"
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+set counts [dict create R 0 L 0 SL 0]
+set clock_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        dict incr counts $flavour
+    }
+    if {[string match clkbuf* [$inst getName]]} {
+        incr clock_cells
+    }
+}
+set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+note ""
+note "Cells"
+note "  %-34s %8d" "before repair" $cells_before
+note "  %-34s %8d" "added by setup repair" [expr {$cells_setup - $cells_before}]
+note "  %-34s %8d" "added by hold repair" [expr {$cells_hold - $cells_setup}]
+note "  %-34s %8d" "tree buffers" $clock_cells
+dict for {flavour count} $counts {
+    note "  %-34s %8d %6.1f%%" "$flavour cells" $count [expr {100.0 * $count / $total}]
+}
+note "  %-34s %8.1f min" "runtime" [expr {([clock seconds] - $start) / 60.0}]
+close $report
+
+if {[dict get $counts SL] > $slvt_share_max * $total} {
+    utl::error FLW 86 "SLVT cells exceed [expr {100 * $slvt_share_max}]% of all cells"
+}
+if {[mean_spread $balanced] > $leaf_window_ps} {
+    utl::error FLW 87 "leaf group means lie [format %.1f [mean_spread $balanced]] ps apart"
+}
+
+# ==========================================================================
+# Checks and checkpoint
+# ==========================================================================
+
+global_connect
+require_legal_macros
+require_connected_supplies
+write_db $out_dir/cts.odb

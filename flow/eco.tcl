@@ -1,0 +1,118 @@
+# ==========================================================================
+# eco.tcl   Timing repair round on the routed database
+# ==========================================================================
+
+source flow/common.tcl
+
+read_db $build_dir/route/route.odb
+read_libs_corners
+set_rc
+
+set out_dir [stage_dir route]
+set block [ord::get_db_block]
+set_dont_use $place_dont_use
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+# Extraction takes the router's patches off the wires, so the detailed
+# route below runs over every net, not only the touched ones.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/eco_before.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/eco_before.spef
+}
+
+set report [open $out_dir/eco.rpt w]
+proc slacks {title} {
+    puts $::report $title
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        puts $::report [format "  %-4s setup wns %8.1f  tns %10.1f  hold wns %8.1f  tns %10.1f ps" $corner \
+            [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+            [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+    }
+    flush $::report
+}
+slacks "Routed, extracted"
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -max_buffer_percent $eco_buffer_percent
+
+# New and resized cells alone are legalized. Every other cell is locked
+# for it and placed again after.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net on a changed cell go, so that the router takes
+# them up again.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+        lappend touched $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+global_connect
+
+puts $report [format "  %-34s %10d" "changed cells" [llength $changed]]
+puts $report [format "  %-34s %10d" "rerouted nets" [llength $touched]]
+slacks "Repaired, changed nets estimated"
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+set violations [detailed_route_num_drvs]
+puts $report [format "  %-34s %10d" "router violations" $violations]
+close $report
+
+if {$violations > 0} {
+    write_db $out_dir/eco-failed.odb
+    utl::error FLW 80 "the ECO route left $violations violations, see $out_dir/eco_drc.rpt"
+}
+if {![design_is_routed]} {
+    write_db $out_dir/eco-failed.odb
+    utl::error FLW 81 "some nets are not routed after the ECO"
+}
+require_connected_supplies
+write_db $out_dir/eco.odb

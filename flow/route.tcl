@@ -1,0 +1,249 @@
+# ==========================================================================
+# route.tcl   Global and detailed routing of edgero_pme
+# ==========================================================================
+
+source flow/common.tcl
+
+read_db $build_dir/cts/cts.odb
+read_libs
+set_rc
+
+set out_dir [stage_dir route]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $out_dir/route.rpt w]
+
+proc note {format args} {
+    puts $::report [format $format {*}$args]
+    flush $::report
+}
+
+# Routed wire length in um by routing layer, of some nets
+proc layer_lengths {nets} {
+    set lengths [dict create]
+    set layers [lmap layer [$::tech getLayers] { $layer getName }]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach layer $layers length [drt::route_layer_lengths $wire] {
+            if {[[$::tech findLayer $layer] getType] eq "ROUTING" && $length > 0} {
+                dict incr lengths $layer $length
+            }
+        }
+    }
+    return [dict map {layer length} $lengths { expr {double($length) / $::dbu} }]
+}
+
+# Global-route guide length in um by layer, of some nets
+proc guide_lengths {nets} {
+    set lengths [dict create]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+        }
+    }
+    return [dict map {layer length} $lengths { expr {double($length) / $::dbu} }]
+}
+
+# ==========================================================================
+# Trunk nets
+# ==========================================================================
+
+set trunk_file $build_dir/$trunk_nets_file
+if {![file exists $trunk_file]} {
+    utl::error FLW 50 "the trunk net list $trunk_file is missing"
+}
+set handle [open $trunk_file]
+set trunk {}
+foreach name [split [string trim [read $handle]] \n] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 51 "trunk net $name is not in the database"
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        utl::error FLW 52 "trunk net $name carries no non-default rule"
+    }
+    lappend trunk $net
+}
+close $handle
+if {![llength $trunk]} {
+    utl::error FLW 53 "$trunk_file names no net"
+}
+
+note "Trunk nets"
+note "  %-32s %-16s %6s" net rule pins
+foreach net $trunk {
+    note "  %-32s %-16s %6d" [$net getName] [[$net getNonDefaultRule] getName] [llength [$net getITerms]]
+}
+
+# ==========================================================================
+# Layers
+# ==========================================================================
+
+set trunk_range [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_range
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router holds only CLOCK nets to the clock range, and of those only
+# nets that reach no register clock pin (a gate's CLK is none). Every other
+# clock net is typed SIGNAL while global routing runs and gets its own type
+# back after it.
+set retyped {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ni $trunk} {
+        lappend retyped $net
+        $net setSigType SIGNAL
+    }
+}
+set trunk_types [lmap net $trunk { $net getSigType }]
+foreach net $trunk {
+    $net setSigType CLOCK
+}
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+set start [clock seconds]
+pin_access
+set failed [catch {
+    tee -variable global_log [list global_route -congestion_iterations $congestion_iterations \
+        -congestion_report_file $out_dir/congestion.rpt -verbose]
+} message]
+
+foreach net $retyped {
+    $net setSigType CLOCK
+}
+foreach net $trunk type $trunk_types {
+    $net setSigType $type
+}
+
+if {$failed} {
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 54 "global route failed ($message), see $out_dir/congestion.rpt"
+}
+set global_minutes [expr {([clock seconds] - $start) / 60.0}]
+
+# Final congestion table of the router, and its total overflow
+note ""
+note "Global route congestion"
+set overflow ""
+set in_table 0
+foreach line [split $global_log \n] {
+    if {[string match "*Final congestion report*" $line]} {
+        set in_table 1
+        set overflow ""
+    }
+    if {$in_table && [string trim $line] ne ""} {
+        note "  %s" $line
+    }
+    if {$in_table && [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$} [string trim $line] -> total]} {
+        set overflow $total
+        set in_table 0
+    }
+}
+if {$overflow eq ""} {
+    utl::error FLW 55 "no final congestion table in the router's output"
+}
+note "  %-34s %10d" "total overflow" $overflow
+note "  %-34s %10.1f min" "pin access and global route" $global_minutes
+if {$overflow > 0} {
+    utl::error FLW 56 "global route left an overflow of $overflow"
+}
+
+note ""
+note "Trunk guides by layer (um)"
+foreach net $trunk {
+    set line [format "  %-32s" [$net getName]]
+    dict for {layer length} [guide_lengths [list $net]] {
+        append line [format " %s %.1f" $layer $length]
+    }
+    note "%s" $line
+}
+
+write_guides $out_dir/route.guide
+write_db $out_dir/global.odb
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+set start [clock seconds]
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+set violations [detailed_route_num_drvs]
+set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+note ""
+note "Detailed route"
+note "  %-34s %10d" "violations" $violations
+note "  %-34s %10.1f min" "detailed route runtime" $detail_minutes
+
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend signal_nets $net
+    }
+}
+set lengths [layer_lengths $signal_nets]
+note ""
+note "Signal wire length by layer"
+set total 0.0
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {![dict exists $lengths $name]} continue
+    set total [expr {$total + [dict get $lengths $name]}]
+    note "  %-6s %12.1f um" $name [dict get $lengths $name]
+}
+note "  %-6s %12.1f um" total $total
+
+note ""
+note "Trunk wires by layer (um)"
+set trunk_stray 0.0
+foreach net $trunk {
+    set line [format "  %-32s %-12s" [$net getName] [[$net getNonDefaultRule] getName]]
+    dict for {layer length} [layer_lengths [list $net]] {
+        append line [format " %s %.1f" $layer $length]
+        if {$layer ni $trunk_layers} {
+            set trunk_stray [expr {$trunk_stray + $length}]
+        }
+    }
+    note "%s" $line
+}
+note "  %-34s %10.1f um" "trunk wire off M6 and M7" $trunk_stray
+close $report
+
+# ==========================================================================
+# Checks and checkpoint
+# ==========================================================================
+
+set high {}
+dict for {layer length} $lengths {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level > [[$tech findLayer $max_routing_layer] getRoutingLevel] && $length > 0} {
+        lappend high $layer
+    }
+}
+
+if {$violations > 0} {
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 57 "detailed route left $violations violations, see $out_dir/route_drc.rpt"
+}
+if {![design_is_routed]} {
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 58 "some nets are not routed"
+}
+if {[llength $high]} {
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 59 "signal wires on [join $high {, }], above $max_routing_layer"
+}
+write_db $out_dir/route.odb
