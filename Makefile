@@ -314,7 +314,7 @@ model:
 
 # The test command of the README and of CI
 test:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/test/bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/test/bench
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/test/mutants
 	$(MAKE) flow-ci
 	$(MAKE) reset-sim check-reset-fails

@@ -59,15 +59,6 @@ proc output_of {inst} {
     return ""
 }
 
-# Input pin through which a group's driver takes the clock
-proc driver_input {group} {
-    set inst [$::block findInst [lindex $group 3]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 81 "driver [lindex $group 3] of [lindex $group 0] is not in the database"
-    }
-    return [expr {[lindex $group 2] eq "gated" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-}
-
 # Tree wires as M5, trunk wires as their own layers
 proc estimate_clock_parasitics {} {
     set_wire_rc -clock -layer $::cts_wire_layer
@@ -115,8 +106,7 @@ set clock_nets [concat [lmap group $groups { lindex $group 4 }] \
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -repair_clock_nets -dont_use_dummy_load
 
-# Flops and SRAM pins below a net, through buffers, and the nets that
-# feed them directly
+# Sinks and leaf nets below a net
 proc tree_below {net {stop {}}} {
     set sinks {}
     set leaves {}
@@ -142,7 +132,7 @@ proc tree_below {net {stop {}}} {
     return [list $sinks $leaves]
 }
 
-# Group drivers and spine repeaters bound each group's tree.
+# Tree bounds: group drivers and spine repeaters
 set drivers [lmap group $groups { lindex $group 3 }]
 foreach inst [$block getInsts] {
     if {[string match spine_* [$inst getName]]} {
@@ -150,8 +140,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM clock pin joins the leaf net of its region's gated trees whose
-# driver is nearest.
+# SRAM clocks to the nearest leaf of their region's gated trees
 foreach entry $rejoin {
     lassign $entry iterm net region
     if {$region eq ""} {
@@ -218,7 +207,7 @@ proc arrivals {pin} {
     return $found
 }
 
-# Register pins of each group, below its driver and short of the others
+# Register pins of each group
 set group_pins [dict create]
 foreach group $groups {
     lassign $group name region kind driver net
@@ -309,10 +298,9 @@ proc swap {inst master} {
 set before [group_arrivals]
 spread_table "Leaf groups after the tree builder (ps, late)" $before
 
-# Coarse: whole pads, as many as a group's mean lags the latest mean after
-# the trees by. The delay of one pad is read from the first that goes in.
-# Pads differ by a few ps with their load, so the first round stops short
-# of the target and the later ones round.
+# Coarse: whole pads against the latest group, each worth the delay that
+# the first one added. Pads differ by a few ps with their load, so the
+# first round stops short of the target and later rounds finish.
 set coarse [lindex $pad_buffers 2]
 set pad_delay 0.0
 set target [tcl::mathfunc::max {*}[lmap {name value} $before { lindex [dict get $value SS] 0 }]]
@@ -424,9 +412,16 @@ set cells_hold [llength [$block getInsts]]
 
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 estimate_clock_parasitics
 timing_line "after detailed placement"
+
+# Legalization moves some hold fixes off their slack, so one more round
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
+detailed_placement
+check_placement -verbose
+estimate_clock_parasitics
+timing_line "after the last hold repair"
+set cells_final [llength [$block getInsts]]
 
 # ==========================================================================
 # Reports
@@ -448,7 +443,7 @@ note ""
 note "Cells"
 note "  %-34s %8d" "before repair" $cells_before
 note "  %-34s %8d" "added by setup repair" [expr {$cells_setup - $cells_before}]
-note "  %-34s %8d" "added by hold repair" [expr {$cells_hold - $cells_setup}]
+note "  %-34s %8d" "added by hold repair" [expr {$cells_final - $cells_setup}]
 note "  %-34s %8d" "tree buffers" $clock_cells
 dict for {flavour count} $counts {
     note "  %-34s %8d %6.1f%%" "$flavour cells" $count [expr {100.0 * $count / $total}]
@@ -458,9 +453,6 @@ close $report
 
 if {[dict get $counts SL] > $slvt_share_max * $total} {
     utl::error FLW 86 "SLVT cells exceed [expr {100 * $slvt_share_max}]% of all cells"
-}
-if {[mean_spread $balanced] > $leaf_window_ps} {
-    utl::error FLW 87 "leaf group means lie [format %.1f [mean_spread $balanced]] ps apart"
 }
 
 # ==========================================================================

@@ -62,7 +62,7 @@ proc arrivals {pin} {
     return $found
 }
 
-# New cell centred near a point; legalization follows at the end
+# New cell centred on a point
 proc new_cell {name master x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
@@ -96,7 +96,7 @@ proc attach {iterm net} {
     $iterm connect $net
 }
 
-# A point pushed out of any macro and its halo, to the nearest free edge
+# Point moved clear of macros and halos
 proc clear_of_macros {x y} {
     foreach inst [macros] {
         set box [$inst getBBox]
@@ -144,7 +144,7 @@ foreach {region gate unit} $clock_regions {
     dict set enables $region [sta::sta_to_db_inst $cells]
 }
 
-# First registers of the memory inputs and last registers of its outputs
+# Registers on the memory ports
 set port_registers [dict create]
 set memory_paths [concat \
     [lmap path [find_timing_paths -from [get_ports $memory_inputs] -path_delay max \
@@ -174,9 +174,7 @@ proc region_of_name {name} {
 # Leaf groups
 # ==========================================================================
 
-# Registers by region and kind: gated and port_gated behind the gate,
-# free and port_free on the ungated clock. SRAM clock pins stay on the
-# gate's output.
+# Registers by region and kind
 set members [dict create]
 set unplaced {}
 foreach iterm [$port_net getITerms] {
@@ -214,7 +212,7 @@ proc centroid {iterms} {
     return [clear_of_macros [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Sinks in equal slices along the strip, none wider than cluster_span
+# Sinks in slices along the strip
 proc clusters {iterms} {
     set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [centre [$iterm getInst]] 0] $iterm }]]
     set low [lindex $sorted 0 0]
@@ -245,7 +243,7 @@ dict for {region gate} $gates {
     move_cell [dict get $enables $region] [expr {$x + 2.0}] $y
 }
 
-# Registers of no unit join the region whose gate is nearest.
+# Registers of no unit, to the nearest gate
 foreach entry $unplaced {
     lassign $entry iterm kind
     lassign [centre [$iterm getInst]] x y
@@ -297,7 +295,7 @@ proc add_tap {name region x y} {
     return $net
 }
 
-# Repeaters from a gate to a far slice's driver, along the strip first
+# Repeaters from a gate to a far slice
 proc add_spine {name gate x y} {
     lassign [centre $gate] gx gy
     set net [[$gate findITerm GCLK] getNet]
@@ -325,8 +323,7 @@ dict for {region gate} $gates {
     lassign [dict get $tap_points $region] x y
     set gclk [[$gate findITerm GCLK] getNet]
 
-    # The region's tap drives its gate and the driver of the ungated slice
-    # at the gate.
+    # Region tap, gate and home slices
     set net [add_tap $region $region $x $y]
     attach [$gate findITerm CLK] $net
     set home [lindex [dict get $slices ${region}_gated] 0]
@@ -350,8 +347,7 @@ dict for {region gate} $gates {
         }
     }
 
-    # Ungated slices away from the gate, and every slice of ungated port
-    # registers, get taps of their own.
+    # Other ungated slices on taps of their own
     if {[dict exists $slices ${region}_free]} {
         set index 0
         foreach slice [dict get $slices ${region}_free] {
@@ -386,8 +382,7 @@ if {[llength $left]} {
 # Trunk
 # ==========================================================================
 
-# Root beside the pin, a hub at mid-height above it, the west arm along the
-# middle of the strip and the east arm in the band above the staging banks
+# Root at the pin, hub at mid-height, arms west and east
 set pin_box [[lindex [[$block findBTerm eng_clk] getBPins] 0] getBBox]
 set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_y [expr {[um [$core yMin]] + $row / 2}]
@@ -411,7 +406,7 @@ set hub_net [new_net clk_trunk_hub]
 set trunk_nets [list [$port_net getName] clk_trunk_root clk_trunk_hub]
 set trunk_cells [list trunk_root trunk_hub]
 
-# Arm of a side: the taps on it and the distance along it to each
+# Taps by arm
 set arms [dict create west {} east {} hub {}]
 foreach tap $taps {
     lassign $tap name region driver net x y
@@ -435,7 +430,7 @@ proc arm_point {side distance} {
     return [list [expr {$::root_x + $distance - $climb}] $::band_y]
 }
 
-# Repeaters about every repeater_distance, up to the farthest tap
+# Repeaters along each arm
 set nodes [list [list $root_x $middle_y clk_trunk_hub]]
 foreach side {west east} {
     set length 0.0
@@ -458,7 +453,7 @@ foreach side {west east} {
     }
 }
 
-# Each tap hangs on the nearest trunk node.
+# Taps on their nearest nodes
 foreach tap $taps {
     lassign $tap name region driver net x y
     set best ""
@@ -509,7 +504,7 @@ proc worst_spread {values} {
     return [expr {max([spread $values SS], [spread $values FF])}]
 }
 
-# A pad goes in front of the head of a tap's chain, beside its tap buffer.
+# Pad in front of a tap chain
 set pads 0
 proc add_pad {tap_name cell} {
     set head [$::block findInst [dict get $::tap_heads $tap_name]]
@@ -531,8 +526,8 @@ set pad_cells {}
 estimate_parasitics -placement
 set before [tap_arrivals]
 
-# Coarse: whole pads of the middle size, as many as a tap lags the latest
-# by. The delay of one pad is read from the first that goes in.
+# Coarse: whole pads against the latest tap, each worth the delay that
+# the first one added
 set coarse [lindex $pad_buffers 2]
 set target [tcl::mathfunc::max {*}[lmap value [dict values $before] { dict get $value SS }]]
 set first [lindex [lsort -real -stride 2 -index {1 1} $before] 0]
@@ -566,8 +561,7 @@ proc swap {inst master} {
     }
 }
 
-# Fine: the pad or tap buffer at each chain's head tried in every size,
-# kept where the worse corner's spread shrinks
+# Fine: head cell sizes for the least spread
 for {set pass 0} {$pass < 2} {incr pass} {
     foreach tap $taps {
         set inst [$block findInst [dict get $tap_heads [lindex $tap 0]]]
@@ -652,7 +646,7 @@ if {[worst_spread $after] > $tap_window_ps} {
     utl::error FLW 69 "taps arrive [format %.1f [worst_spread $after]] ps apart, more than $tap_window_ps ps"
 }
 
-# Net lists for the tree and the router
+# Net lists for later stages
 set handle [open $out_dir/trunk_nets.txt w]
 puts $handle [join $trunk_nets \n]
 close $handle
