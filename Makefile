@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 PLACED      ?= $(BUILD)/place/place.odb
 PLACEMENT   ?= legal
 
-.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff trunk-report check-trunk-fails scan-shift scan-shift-fails reset-sim check-reset-fails image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
+.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff trunk-report check-trunk-fails scan-shift scan-shift-fails reset-sim check-reset-fails image layout-image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
 
 all: place
 
@@ -120,7 +120,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	@cat $(BUILD)/route/route.rpt
 
 # Last repairs on the routed database, as a scripted ECO round
-$(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/route/eco.odb: $(BUILD)/route/eco.sha256
@@ -166,6 +166,11 @@ views:     $(BUILD)/views/$(DESIGN)_FF.lib
 image: $(BUILD)/place/place.odb
 	klayout -b -r flow/image.py -rd def=$(BUILD)/place/place.def -rd report=$(BUILD)/floorplan/floorplan.rpt \
 		-rd png=$(CURDIR)/runs/place.png
+
+# Picture of the routed layout, with the eng_clk trunk in red
+layout-image: $(BUILD)/final/final.odb
+	klayout -b -r flow/layout_image.py -rd def=$(BUILD)/final/final.def \
+		-rd trunk=$(BUILD)/trunk/trunk_nets.txt -rd png=$(CURDIR)/runs/layout.png
 
 # ==========================================================================
 # Checks

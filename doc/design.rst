@@ -364,8 +364,12 @@ they take their registers and each SRAM input's hold buffers.
 The ``eng_clk`` trunk is built by script before clock tree synthesis. A root
 buffer stands beside the pin in the middle of the south edge. The west arm
 runs at mid-height through the window into the west region, and the east arm
-climbs into the band above the banks. Both use M6 and M7 with a double-width,
-double-spacing rule, SLVT buffers and repeaters about every 60 um. Each
+climbs into the band above the banks. Both use M6 and M7 with SLVT buffers
+and repeaters about every 60 um. The plan asks for a double-width,
+double-spacing rule on the trunk. The kit's rule deck refuses M6 and M7
+wires at an even multiple of the least width (M6.W.3, M7.W.3) and vias
+narrower than their wire, so the rule as built doubles the spacing and
+keeps the least width; the double width is a listed miss. Each
 regional clock gate stands at a trunk tap near its region's centroid, beside
 an ungated tap for that region's always-on registers. Shorter arms are
 padded so that every tap's arrival is within 15 ps of the others at both

@@ -59,8 +59,14 @@ Interface           Delay outside     Clock
 ``mem_*``           360 ps            ``eng_clk``
 ``cmt_*``           450 ps            ``cxl_clk``
 ``ahb_*``           1100 ps           ``fab_clk``
-``scan_*``          3000 ps           ``scan_clk``, shift mode only
+``scan_*``          3000 ps           ``scan_clk``, shift mode
+``scan_*``          360, 450, 1100    the chain's clock, func mode
 ==================  ================  ===================================
+
+In func mode the scan ports are idle, but each ``scan_out`` follows the last
+flop of its chain, so it carries the budget of the interface whose clock the
+chain uses: 360 ps for the 16 ``eng_clk`` chains, 450 ps for the ``cxl_clk``
+chain and 1100 ps for the ``fab_clk`` chain.
 
 5. Power
 ========
@@ -74,8 +80,33 @@ on them is an estimate.
 6. Hand-off views
 =================
 
-The GDS, LEF abstract, Liberty timing model with clock latency, netlist,
-SPEF and SDC, and the trunk report of insertion delay and skew per region
-at both corners, are produced by the full flow, which does not yet go past
-placement. Until then only the constraints and the RTL are final inputs
-for integration.
+``make views`` writes the hand-off views of the final database into
+``build/edgero_pme/views/``, and ``make final`` the layout into
+``build/edgero_pme/final/``.
+
+==============================  ==================================================
+File                            Contents
+==============================  ==================================================
+``final/final.gds``             layout, streamed with the platform's layer map;
+                                the SRAMs are abstracts, to be merged at the top
+``final/final.def``             the final database as DEF, with fill
+``views/edgero_pme.lef``        abstract with pins and obstructions
+``views/edgero_pme.v``          the final netlist
+``views/edgero_pme_SS.lib``     timing model at SS, with the clock latency inside
+``views/edgero_pme_FF.lib``     timing model at FF
+``views/edgero_pme_SS.spef``    parasitics extracted from the final database
+``views/edgero_pme_FF.spef``    the same, written in the FF session
+``views/edgero_pme_func.sdc``   constraints of mode func
+``views/edgero_pme_shift.sdc``  constraints of mode shift
+==============================  ==================================================
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner, because with both corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top. The models are
+written with no driving cell on the clock ports, so that the top's own clock
+driver is not counted twice. The platform has one set of extraction rules,
+so both SPEF files hold the same resistance and capacitance.
+
+The trunk report (``make trunk-report``) gives insertion delay and skew per
+region at both corners; its figures for the final database are in
+``runs/``.

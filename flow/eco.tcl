@@ -19,11 +19,16 @@ read_constraints constraints/func.sdc
 # Parasitics
 # ==========================================================================
 
-# Extraction takes the router's patches off the wires, so the detailed
-# route below runs over every net, not only the touched ones.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/eco_before.spef
+# Extracted in a session of its own: extraction in this one takes the
+# router's patches off the wires, and the detailed route below would then
+# run over every net, not only the touched ones.
+set extract_log $out_dir/eco_extract.log
+if {[catch {
+    exec env DATABASE=$build_dir/route/route.odb SPEF=$out_dir/eco_before.spef \
+        [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl > $extract_log 2>@1
+} message]} {
+    utl::error FLW 82 "extraction of the routed database failed ($message), see $extract_log"
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_before.spef
 }

@@ -1,0 +1,104 @@
+# ==========================================================================
+# layout_image.py   Picture of the routed layout
+# ==========================================================================
+
+# Run as: klayout -b -r flow/layout_image.py -rd def=FINAL.def -rd png=OUT.png
+#         [-rd trunk=TRUNK_NETS.txt]
+
+# The final DEF is read with the platform's LEFs and layer properties. The
+# routing layers M2 to M7 are shown in the platform's colours, the SRAMs as
+# grey blocks, and the eng_clk trunk nets, when their list is given, in red
+# over everything.
+
+import re
+
+import pya
+
+platform = "/opt/orfs/flow/platforms/asap7"
+macro_names = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64")
+
+technology = pya.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    f"{platform}/lef/asap7_tech_1x_201209.lef",
+    *(f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")),
+    *(f"{platform}/lef/{name}.lef" for name in macro_names),
+]
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_net_names = True
+options.lefdef_config.net_property_name = 1
+
+view = pya.LayoutView()
+view.load_layout(globals()["def"], options, technology.name)
+view.load_layer_props(f"{platform}/KLayout/asap7.lyp")
+layout = view.active_cellview().layout()
+top = view.active_cellview().cell
+dbu = layout.dbu
+die = top.bbox()
+
+# ==========================================================================
+# Macros and trunk
+# ==========================================================================
+
+macro_layer = layout.layer(1001, 0)
+trunk_layer = layout.layer(1002, 0)
+for inst in top.each_inst():
+    if inst.cell.name in macro_names:
+        top.shapes(macro_layer).insert(inst.bbox())
+
+trunk_count = 0
+trunk_file = globals().get("trunk")
+if trunk_file:
+    with open(trunk_file) as handle:
+        trunk_nets = {line.strip() for line in handle if line.strip()}
+    routing = [index for index in layout.layer_indexes()
+               if (layout.get_info(index).layer, layout.get_info(index).datatype) in ((60, 0), (70, 0))]
+    for index in routing:
+        for shape in top.shapes(index).each():
+            if shape.property(1) in trunk_nets:
+                top.shapes(trunk_layer).insert(shape.bbox())
+                trunk_count += 1
+    if not trunk_count:
+        raise SystemExit(f"no wire of the trunk nets in {trunk_file} was found")
+
+# ==========================================================================
+# Picture
+# ==========================================================================
+
+# Only routing layers, macros and trunk are kept visible: cells, fill and
+# the M8 and M9 straps would hide the wiring.
+def visible(node, pattern):
+    copy = node.dup()
+    copy.visible = bool(pattern.match(node.name or ""))
+    return copy
+
+
+shown = re.compile(r"^\s*\d+\s*/\s*0\s+M[2-7] drawing$")
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    view.set_layer_properties(iterator, visible(node, shown))
+    iterator.next()
+
+
+def show(layer, fill, frame, dither):
+    info = layout.get_info(layer)
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = dither
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
+
+
+show(macro_layer, 0xb0b0b0, 0x404040, 0)
+show(trunk_layer, 0xe02020, 0xe02020, 0)
+
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.max_hier()
+view.zoom_box(pya.DBox(die.left * dbu - 2, die.bottom * dbu - 2, die.right * dbu + 2, die.top * dbu + 2))
+view.save_image(png, 1600, 340)
+print(f"wrote {png}, {trunk_count} trunk shapes")
