@@ -38,13 +38,25 @@ proc slacks {title} {
     puts $::report $title
     foreach corner {SS FF} {
         set scene [sta::find_scene $corner]
+        # The slack functions give seconds.
         puts $::report [format "  %-4s setup wns %8.1f  tns %10.1f  hold wns %8.1f  tns %10.1f ps" $corner \
-            [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
-            [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
     }
     flush $::report
 }
 slacks "Routed, extracted"
+
+# With the repair off, the round reports the routed slack and hands the
+# routed database on unchanged.
+if {!$eco_repair} {
+    puts $report "  repair off (eco_repair in flow/config.tcl): the routed database goes on unchanged"
+    close $report
+    write_db $out_dir/eco.odb
+    exit
+}
 
 # ==========================================================================
 # Repair
