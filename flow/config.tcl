@@ -180,10 +180,6 @@ set route_end_iter    64
 
 # ECO round on the routed database, margins in ps. Hold keeps some slack
 # for the top, where flat timing read a block's hold a few ps worse.
-# The repair is off: on a database read back after detailed routing, the
-# resizer cannot build the changed nets from global routes (RSZ-0074), so
-# the round only reports the extracted slack until that is solved.
-set eco_repair         0
 set eco_setup_margin   0
 set eco_hold_margin    10
 set eco_buffer_percent 2

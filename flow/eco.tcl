@@ -4,6 +4,13 @@
 
 source flow/common.tcl
 
+# The repair is off: on a database read back after detailed routing,
+# repair_timing cannot build the nets that it changes from global routes
+# (RSZ-0074), so the round only reports the extracted slack until that is
+# solved. Kept here rather than in flow/config.tcl, whose content every
+# stage's stamp holds.
+set eco_repair 0
+
 read_db $build_dir/route/route.odb
 read_libs_corners
 set_rc
@@ -52,7 +59,7 @@ slacks "Routed, extracted"
 # With the repair off, the round reports the routed slack and hands the
 # routed database on unchanged.
 if {!$eco_repair} {
-    puts $report "  repair off (eco_repair in flow/config.tcl): the routed database goes on unchanged"
+    puts $report "  repair off (eco_repair in flow/eco.tcl): the routed database goes on unchanged"
     close $report
     write_db $out_dir/eco.odb
     exit

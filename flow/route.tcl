@@ -234,13 +234,13 @@ dict for {layer length} $lengths {
     }
 }
 
-# Router violations and open nets do not stop the flow: the ECO round
-# reroutes, and sign-off's routing, DRC and LVS checks judge what is left.
 if {$violations > 0} {
-    utl::warn FLW 57 "detailed route left $violations violations, see $out_dir/route_drc.rpt"
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 57 "detailed route left $violations violations, see $out_dir/route_drc.rpt"
 }
 if {![design_is_routed]} {
-    utl::warn FLW 58 "some nets are not routed"
+    write_db $out_dir/route-failed.odb
+    utl::error FLW 58 "some nets are not routed"
 }
 if {[llength $high]} {
     write_db $out_dir/route-failed.odb
