@@ -4,12 +4,9 @@
 
 source flow/common.tcl
 
-# The repair is off: on a database read back after detailed routing,
-# repair_timing cannot build the nets that it changes from global routes
-# (RSZ-0074), so the round only reports the extracted slack until that is
-# solved. Kept here rather than in flow/config.tcl, whose content every
-# stage's stamp holds.
-set eco_repair 0
+# Switch of the repair. Kept here rather than in flow/config.tcl, whose
+# content every stage's stamp holds.
+set eco_repair 1
 
 read_db $build_dir/route/route.odb
 read_libs_corners
@@ -79,7 +76,31 @@ foreach inst [$block getInsts] {
     dict set masters $inst [[$inst getMaster] getName]
 }
 
+# A database read back after detailed routing holds no global routes, and
+# repair_timing builds the nets that it changes from them (RSZ-0074
+# without). The router runs once more for that; its guides serve only the
+# nets that the repair touches, and every net keeps its extracted
+# parasitics until it is changed.
+set start [clock seconds]
+global_route -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/eco_before.spef
+}
+slacks "Global routes read, extracted parasitics"
+puts $report [format "  %-34s %10.1f min" "global route for the repair" [expr {([clock seconds] - $start) / 60.0}]]
+
 global_route -start_incremental
+
+# scan_en reaches all 11,859 scan flops. Case analysis holds it at 0 in
+# the functional constraints that every stage reads, and the resizer leaves
+# a constant net alone, so no earlier stage buffered it (sign-off read a
+# slew of 715 ns at its pins). It is released for one design repair,
+# which builds its buffer tree, and held again.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $eco_buffer_percent
 
