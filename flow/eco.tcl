@@ -14,6 +14,9 @@ set_rc
 
 set out_dir [stage_dir route]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable_buffer  BUFx12f_ASAP7_75t_R
+set scan_enable_section 54.0
 set_dont_use $place_dont_use
 
 set ::clock_tree_built 1
@@ -63,6 +66,95 @@ if {!$eco_repair} {
 }
 
 # ==========================================================================
+# Scan enable tree
+# ==========================================================================
+
+# Buffers the net in place: each load pin with its location, grouped into
+# bins, one buffer for the pins of each bin at their centre.
+proc buffer_by_bins {net_name loads bin_x bin_y prefix} {
+    set bins [dict create]
+    foreach load $loads {
+        lassign $load pin x y
+        dict lappend bins [list [expr {int($x / $bin_x)}] [expr {int($y / $bin_y)}]] $load
+    }
+    set buffers {}
+    set index 0
+    set largest 0
+    dict for {key members} $bins {
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { lindex $member 2 }]
+        set cx [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set cy [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        # insert_buffer appends a number to the names that it is given.
+        set buffer [insert_buffer -buffer_cell $::scan_enable_buffer -net $net_name \
+            -load_pins [lmap member $members { lindex $member 0 }] \
+            -location [list $cx $cy] -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]
+        lappend buffers [list [get_full_name $buffer] $cx $cy]
+        set largest [expr {max($largest, [llength $members])}]
+        incr index
+    }
+    puts $::report [format "  %-34s %6d buffers, at most %d loads each" $prefix [llength $buffers] $largest]
+    return $buffers
+}
+
+# Load pins of a net, with their locations in um
+proc net_loads {net_name} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] ne "input"} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+    return $loads
+}
+
+proc build_scan_enable_tree {} {
+    puts $::report "Scan enable tree"
+    set leaves [buffer_by_bins scan_en [net_loads scan_en] 5.4 14.4 scan_en_leaf]
+    set middle_loads {}
+    foreach leaf $leaves {
+        lassign $leaf name x y
+        lappend middle_loads [list [get_pins $name/A] $x $y]
+    }
+    set middles [buffer_by_bins scan_en $middle_loads 27.0 1000.0 scan_en_mid]
+
+    # A spine of repeaters along the strip, built from the east end, each
+    # driving the middle buffers of its section and the next repeater
+    # east, so that no net of the tree spans more than two sections.
+    set sections [dict create]
+    foreach middle $middles {
+        lassign $middle name x y
+        dict lappend sections [expr {int($x / $::scan_enable_section)}] [list [get_pins $name/A] $x $y]
+    }
+    set next {}
+    set count 0
+    foreach section [lsort -integer -decreasing [dict keys $sections]] {
+        set loads [dict get $sections $section]
+        if {$next ne ""} {
+            lappend loads $next
+        }
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        set cx [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set cy [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        set buffer [insert_buffer -buffer_cell $::scan_enable_buffer -net scan_en \
+            -load_pins [lmap load $loads { lindex $load 0 }] \
+            -location [list $cx $cy] -buffer_name scan_en_spine_$section -net_name scan_en_spine_${section}_net]
+        set next [list [get_pins [get_full_name $buffer]/A] $cx $cy]
+        incr count
+    }
+
+    # The root stands at the port.
+    set port [$::block findBTerm scan_en]
+    lassign [$port getFirstPinLocation] found px py
+    set px [expr {double($px) / $::dbu}]
+    set py [expr {double($py) / $::dbu}]
+    insert_buffer -buffer_cell $::scan_enable_buffer -net scan_en -load_pins [list [lindex $next 0]] \
+        -location [list [expr {max($px, 2.0)}] $py] -buffer_name scan_en_root -net_name scan_en_root_net
+    puts $::report [format "  %-34s %6d buffers, and a root at the port (%.1f, %.1f)" scan_en_spine $count $px $py]
+}
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 
@@ -95,11 +187,14 @@ global_route -start_incremental
 # scan_en reaches all 11,859 scan flops. Case analysis holds it at 0 in
 # the functional constraints that every stage reads, and the resizer leaves
 # a constant net alone, so no earlier stage buffered it (sign-off read a
-# slew of 715 ns at its pins). It is released for one design repair,
-# which builds its buffer tree, and held again.
-unset_case_analysis [get_ports scan_en]
+# slew of 715 ns at its pins), and repair_design did not finish on it. It
+# gets a buffer tree here, built by location: leaves, middle buffers, a
+# spine of repeaters along the strip and a root at the port.
+build_scan_enable_tree
+
+# Slew and capacitance on the other nets (six pins over the limit on the
+# first pass's routed database)
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $eco_buffer_percent
