@@ -168,6 +168,22 @@ foreach inst [$block getInsts] {
     dict set masters $inst [[$inst getMaster] getName]
 }
 
+# scan_en reaches all 11,859 scan flops. Case analysis holds it at 0 in
+# the functional constraints that every stage reads, and the resizer leaves
+# a constant net alone, so no earlier stage buffered it (sign-off read a
+# slew of 715 ns at its pins), and repair_design did not finish on it. It
+# gets a buffer tree here, built by location: leaves, middle buffers, a
+# spine of repeaters along the strip and a root at the port. insert_buffer
+# crashed in the detailed placer's legality check inside the incremental
+# routing session, so the tree is built ahead of it, on placement
+# estimates, and the global route below takes its nets in.
+build_scan_enable_tree
+
+# Slew and capacitance on the other nets (six pins over the limit on the
+# first pass's routed database)
+estimate_parasitics -placement
+repair_design
+
 # A database read back after detailed routing holds no global routes, and
 # repair_timing builds the nets that it changes from them (RSZ-0074
 # without). The router runs once more for that; its guides serve only the
@@ -183,18 +199,6 @@ slacks "Global routes read, extracted parasitics"
 puts $report [format "  %-34s %10.1f min" "global route for the repair" [expr {([clock seconds] - $start) / 60.0}]]
 
 global_route -start_incremental
-
-# scan_en reaches all 11,859 scan flops. Case analysis holds it at 0 in
-# the functional constraints that every stage reads, and the resizer leaves
-# a constant net alone, so no earlier stage buffered it (sign-off read a
-# slew of 715 ns at its pins), and repair_design did not finish on it. It
-# gets a buffer tree here, built by location: leaves, middle buffers, a
-# spine of repeaters along the strip and a root at the port.
-build_scan_enable_tree
-
-# Slew and capacitance on the other nets (six pins over the limit on the
-# first pass's routed database)
-repair_design
 
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $eco_buffer_percent
