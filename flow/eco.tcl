@@ -7,6 +7,7 @@ source flow/common.tcl
 # Switch of the repair. Kept here rather than in flow/config.tcl, whose
 # content every stage's stamp holds.
 set eco_repair 1
+set scan_enable_tree 0
 
 read_db $build_dir/route/route.odb
 read_libs_corners
@@ -171,18 +172,17 @@ foreach inst [$block getInsts] {
 # scan_en reaches all 11,859 scan flops. Case analysis holds it at 0 in
 # the functional constraints that every stage reads, and the resizer leaves
 # a constant net alone, so no earlier stage buffered it (sign-off read a
-# slew of 715 ns at its pins), and repair_design did not finish on it. It
-# gets a buffer tree here, built by location: leaves, middle buffers, a
-# spine of repeaters along the strip and a root at the port. insert_buffer
-# crashed in the detailed placer's legality check inside the incremental
-# routing session, so the tree is built ahead of it, on placement
-# estimates, and the global route below takes its nets in.
-build_scan_enable_tree
-
-# Slew and capacitance on the other nets (six pins over the limit on the
-# first pass's routed database)
-estimate_parasitics -placement
-repair_design
+# slew of 715 ns at its pins), and repair_design did not finish on it.
+# build_scan_enable_tree gives it a tree by location (checked alone on
+# placement estimates: no pin over the slew limit). Inside the incremental
+# routing session insert_buffer crashed in the detailed placer's legality
+# check (Opendp::pointOffMacro); built ahead of the session, the round's
+# global route then left a net routed in part and the repair stopped on
+# it (RSZ-0074). Until that is solved the tree stays off, and the slew at
+# scan_en's pins is a listed miss.
+if {$scan_enable_tree} {
+    build_scan_enable_tree
+}
 
 # A database read back after detailed routing holds no global routes, and
 # repair_timing builds the nets that it changes from them (RSZ-0074
