@@ -396,6 +396,13 @@ total                                   350
 Skew is held to 80 ps by tap balance within 15 ps and regional trees within
 50 ps.
 
+On the extracted layout of the first full pass (``runs/first_pass.rst``)
+the taps are balanced within 8.7 ps at SS, but the insertion is 476.4 ps
+at SS, the skew 123.0 ps at FF and the port registers' spread 117.8 ps,
+all in the staging region, against the budgets above. The tree stage
+balances its leaf groups on placement estimates, which read the latest
+groups' trees short. These are listed misses.
+
 6.2 Regional gates
 ------------------
 

@@ -5,12 +5,9 @@
 # Run as: klayout -b -r flow/layout_image.py -rd def=FINAL.def -rd png=OUT.png
 #         [-rd trunk=TRUNK_NETS.txt]
 
-# The final DEF is read with the platform's LEFs and layer properties. The
-# routing layers M2 to M7 are shown in the platform's colours, the SRAMs as
-# grey blocks, and the eng_clk trunk nets, when their list is given, in red
-# over everything.
-
-import re
+# The final DEF is read with the platform's LEFs. The routing layers M2 to
+# M7 are shown in solid colours, the SRAMs as grey blocks, and the eng_clk
+# trunk nets, when their list is given, in red over everything.
 
 import pya
 
@@ -66,19 +63,18 @@ if trunk_file:
 # Picture
 # ==========================================================================
 
-# Only routing layers, macros and trunk are kept visible: cells, fill and
-# the M8 and M9 straps would hide the wiring.
-def visible(node, pattern):
+# The platform's layers are hidden, since cells, fill and the M8 and M9
+# straps would hide the wiring, and M2 to M7 are drawn again below.
+def hidden(node):
     copy = node.dup()
-    copy.visible = bool(pattern.match(node.name or ""))
+    copy.visible = False
     return copy
 
 
-shown = re.compile(r"^\s*\d+\s*/\s*0\s+M[2-7] drawing$")
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    view.set_layer_properties(iterator, visible(node, shown))
+    view.set_layer_properties(iterator, hidden(node))
     iterator.next()
 
 
@@ -93,6 +89,10 @@ def show(layer, fill, frame, dither):
     view.insert_layer(view.end_layers(), node)
 
 
+# Routing layers by their GDS numbers, lower layers first, in solid
+# colours of their own
+for number, colour in ((20, 0x9db7e0), (30, 0xa8d5a2), (40, 0xf2c48d), (50, 0xc9a8e0), (60, 0x6fc2c0), (70, 0xe8a0b8)):
+    show(layout.layer(number, 0), colour, colour, 0)
 show(macro_layer, 0xb0b0b0, 0x404040, 0)
 show(trunk_layer, 0xe02020, 0xe02020, 0)
 
