@@ -6,10 +6,14 @@
 Flow runs
 =================
 
-Every run is listed below, with the stage that it reached. Timing is at the
-slow corner with ideal clocks after placement. Hold is the worst hold slack
-at that corner. Overflow is that of global placement, since no run has
-been routed yet. A dash stands for a figure that the run did not reach.
+Every run is listed below, with the stage that it reached. Timing is
+setup at the slow corner: with ideal clocks after placement, with the
+clock trees propagated on placement estimates after the tree stage, and on
+extracted parasitics after routing. Hold is the worst hold slack at the
+slow corner after placement, and the worse of both corners later.
+Overflow is that of global placement before routing and of global routing
+after it; DRC is the detailed router's count for routed runs. A dash
+stands for a figure that the run did not reach.
 
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 Run                          Stage           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)    Record
@@ -33,11 +37,19 @@ Mask behind candidate        placement       -116.6    -6.0      +12.2      -   
 Mask from the search         placement       -19.5     -0.1      +11.9      -         -    -             place_drain_search.rst
 Same, ABC at 721 ps          placement       +2.9      0.0       +16.7      -         -    -             place_drain_search.rst
 Stitched chains              placement       -4.6      -0.005    +17.0      0.099     -    9,407.7       place_drain_search.rst
+First pass                   tree stage      -1.1      -0.003    +3.8       -         -    -             first_pass.rst
+First pass                   detailed route  -112.4    -4.443    -26.9      0         0    9,961.2       first_pass.rst
+Pass 2, ECO repair           ECO, estimated  0.0       0.0       +10.0      -         -    -             first_pass.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 DRC counts are markers of the platform deck in a window around the
-descriptor store. Area is the synthesized cell area for the sizing runs
-and the placed cell area otherwise.
+descriptor store for the store trials. Area is the synthesized cell area
+for the sizing runs, the placed cell area for placement runs, and
+sign-off's cell area for routed runs.
+
+``layout.png`` shows the routed layout of the first pass: routing on M2
+to M7 in solid colours, the SRAMs in grey and the eng_clk trunk in red
+(``make layout-image``, ``flow/layout_image.py``).
 
 ``place.png`` shows the placement with the upright store: the register
 band and the descriptor store at the west end, the scoreboard pair at the
