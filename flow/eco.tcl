@@ -27,9 +27,11 @@ read_constraints constraints/func.sdc
 # Parasitics
 # ==========================================================================
 
-# Extracted in a session of its own: extraction in this one takes the
-# router's patches off the wires, and the detailed route below would then
-# run over every net, not only the touched ones.
+# Extracted in a session of its own, so that this session's wires stay as
+# the router left them. The detailed route below still ran its first
+# iteration over the whole die in pass 2 (about 45 minutes), and stopped in
+# its third on a pin without access point (DRT-1231), which is open
+# (runs/first_pass.rst).
 set extract_log $out_dir/eco_extract.log
 if {[catch {
     exec env DATABASE=$build_dir/route/route.odb SPEF=$out_dir/eco_before.spef \

@@ -5,8 +5,9 @@
 # Run as: DATABASE=X.odb SPEF=X.spef openroad -no_init -exit flow/extract.tcl
 #
 # The ECO round reads the routed database's parasitics from here, so that
-# its own session holds the wires exactly as the router left them and its
-# detailed route takes up only the nets that the repair touched.
+# its own session holds the wires as the router left them. Its detailed
+# route still ran its first iteration over the whole die in pass 2
+# (runs/first_pass.rst).
 
 source flow/common.tcl
 

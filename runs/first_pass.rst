@@ -24,8 +24,8 @@ Pass 1      ``make signoff THREADS=8`` in a clean clone at f4cdb82, from an
 Pass 2      ``make signoff THREADS=8`` at f58bd21, on a copy of pass 1's
             build folder up to detailed routing, whose stages' content
             stamps matched, so that only the ECO round (now with repair),
-            fill, GDS, views, sign-off and the own checks run again. It
-            had not finished when this record was written (section 9).
+            fill, GDS, views, sign-off and the own checks run again. Its
+            ECO round stopped in detailed routing (section 9).
 ==========  ================================================================
 
 Between the two stops of pass 1, the scripts of the route stage and of
@@ -57,8 +57,8 @@ checks                                           about 16
 total, from a clean checkout                     about 160
 ==============================================  ==========
 
-The ECO round with repair takes much longer: in pass 2 its incremental
-detailed route alone ran over an hour (section 9).
+The ECO round with repair takes much longer: in pass 2 it ran 78 minutes
+and stopped in its detailed route (section 9).
 
 3. Clock trunk and regional trees
 =================================
@@ -246,9 +246,19 @@ database. Its report (``route/eco.rpt``):
       SS   setup wns      0.0  tns        0.0  hold wns     28.8  tns        0.0 ps
       FF   setup wns    232.6  tns        0.0  hold wns     10.0  tns        0.0 ps
 
-Its incremental detailed route began with 8,981 violations after the
-first iteration over the whole die and was still iterating when this
-record was written, so pass 2 has no sign-off yet, and pass 1's stands.
+Its incremental detailed route ran its first iteration over the whole die
+(about 45 minutes, 8,981 violations), its second (780), and stopped in its
+third, 78 minutes after the round began:
+
+::
+
+    [ERROR DRT-1231] Pin u_fetch.landing_data\[2\]\[254\]$_DFFE_PP_/SI does not have access point
+
+That pin's net was not among those that the repair touched. The remedy
+that the sign-off tool's help on closing gives for this stop (section
+"asap7, at 20,000 cells and more"), destroying the wires of such nets too
+and routing again, is not built yet, so pass 2 has no final
+database and no sign-off, and pass 1's stands.
 
 The round's ``scan_en`` tree (298 leaf buffers of at most 82 scan flops,
 15 middle buffers, a spine of 8 repeaters and a root at the port) met the

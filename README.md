@@ -87,9 +87,11 @@ Open:
 - The cell count is 30% above the estimate of 50,000 at the smallest
   window that the plan allows.
 - `runs/signoff.csv` (the record check) is not written yet.
-- The ECO round's repair: it was off in pass 1, and its run with repair
-  (pass 2, at f58bd21) had not finished its detailed route when this
-  README was written, so the setup and func hold misses of pass 1 stand.
+- The ECO round's repair: it was off in pass 1. With it on (pass 2, at
+  f58bd21) the repair reached 0.0 ps setup at SS and +10.0 ps hold at FF
+  on estimates, but the round's detailed route stopped after 78 minutes on
+  a pin without access point (DRT-1231), so pass 1's setup and func hold
+  misses stand.
 
 Weaknesses found and not yet closed: five surviving mutants whose effect
 the interface leaves free (slot choice, write order, status freshness;
