@@ -4,30 +4,20 @@
 
 # Run as: klayout -b -r flow/image.py -rd def=PLACE.def -rd report=FLOORPLAN.rpt -rd png=OUT.png
 
+import os
 import re
+import sys
 
 import pya
 
-platform = "/opt/orfs/flow/platforms/asap7"
-macro_names = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from klayout_design import load, macro_names  # noqa: E402
 
 # ==========================================================================
 # Layout
 # ==========================================================================
 
-technology = pya.Technology()
-technology.load(f"{platform}/KLayout/asap7.lyt")
-options = technology.load_layout_options
-options.lefdef_config.lef_files = [
-    f"{platform}/lef/asap7_tech_1x_201209.lef",
-    *(f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")),
-    *(f"{platform}/lef/{name}.lef" for name in macro_names),
-]
-options.lefdef_config.macro_resolution_mode = 1
-
-view = pya.LayoutView()
-view.load_layout(globals()["def"], options, technology.name)
-layout = view.active_cellview().layout()
+view, layout, _ = load(globals()["def"])
 top = view.active_cellview().cell
 dbu = layout.dbu
 die = top.bbox()

@@ -9,28 +9,16 @@
 # M7 are shown in solid colours, the SRAMs as grey blocks, and the eng_clk
 # trunk nets, when their list is given, in red over everything.
 
+import os
+import sys
+
 import pya
 
-platform = "/opt/orfs/flow/platforms/asap7"
-macro_names = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from klayout_design import load, macro_names, platform  # noqa: E402
 
-technology = pya.Technology()
-technology.load(f"{platform}/KLayout/asap7.lyt")
-options = technology.load_layout_options
-options.lefdef_config.lef_files = [
-    f"{platform}/lef/asap7_tech_1x_201209.lef",
-    *(f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")),
-    *(f"{platform}/lef/{name}.lef" for name in macro_names),
-]
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_net_names = True
-options.lefdef_config.net_property_name = 1
-
-view = pya.LayoutView()
-view.load_layout(globals()["def"], options, technology.name)
+view, layout, top = load(globals()["def"], net_names=True)
 view.load_layer_props(f"{platform}/KLayout/asap7.lyp")
-layout = view.active_cellview().layout()
-top = view.active_cellview().cell
 dbu = layout.dbu
 die = top.bbox()
 
