@@ -159,6 +159,19 @@ clocks      port skew 83.1 ps SS against 44.45 (51 of 683 port
 record      ``runs/signoff.csv`` did not exist yet
 ==========  ================================================================
 
+With the pending rows settled (2b2693d, the record row left out), the
+same final database was signed off again with ``--record``, in 26 minutes
+beside a CI run:
+
+::
+
+    SIGNOFF OPEN edgero_pme (not signed off): 22 passed; open: gatesim,
+    power, ir, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every failing item lies under a row of ``signoff/pending``, and the run's
+20 figures were written to ``runs/signoff.csv``.
+
 DRC ran the deck on 80 of the die's 396 windows and passed; LVS traced the
 GDS's metal and vias to the cells' pins (the kit has no LVS deck);
 equivalence was proved with ``scan_en`` at 0.

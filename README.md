@@ -55,8 +55,14 @@ f4cdb82, resumed at 26480c1 after its ECO round stopped
 
 The design is not signed off. Pass 1's sign-off ended `SIGNOFF FAIL`:
 10 checks passed, 13 failed only because `signoff/pending` still listed
-them from before routing, and the rest failed on the misses below. Those rows are gone now, and every miss
-has its row, with its figure, in `signoff/pending`.
+them from before routing, and the rest failed on the misses below. With
+the pending list settled, the same final database was signed off again
+with `--record` (2b2693d, in the pass 1 build): `SIGNOFF OPEN`, 22 checks
+passed (DRC, LVS, equivalence, crossings, routing, grid, macros, bench,
+coverage and mutants among them), and gatesim, power, ir, slack, clocks
+and electrical open, each failing item under its row in
+`signoff/pending`. Its figures are in `runs/signoff.csv`, written by
+`signoff run --record`.
 
 Closed: the specification (`doc/`), the two Murphi models, the reference
 model, the RTL at full size, frozen at 592eb79 (`runs/rtl_freeze.rst`),
@@ -86,7 +92,6 @@ Open:
   stand upright, which sets the height of the 5:1 core.
 - The cell count is 30% above the estimate of 50,000 at the smallest
   window that the plan allows.
-- `runs/signoff.csv` (the record check) is not written yet.
 - The ECO round's repair: it was off in pass 1. With it on (pass 2, at
   f58bd21) the repair reached 0.0 ps setup at SS and +10.0 ps hold at FF
   on estimates, but the round's detailed route stopped after 78 minutes on
