@@ -23,12 +23,9 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# Ports are stored with escaped brackets
+# Bit of a vector port
 proc port {name index} {
-    set bterm [$::block findBTerm "$name\\\[$index\\\]"]
-    if {$bterm eq "NULL"} {
-        set bterm [$::block findBTerm "$name\[$index\]"]
-    }
+    set bterm [$::block findBTerm "$name\[$index\]"]
     if {$bterm eq "NULL"} {
         utl::error FLW 50 "no port $name\[$index\]"
     }

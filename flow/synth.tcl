@@ -111,7 +111,6 @@ yosys rename -enumerate -pattern _%_ t:*
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
-splitnets -ports
 insbuf -buf {*}$synth_buffer
 opt_clean -purge
 check -assert -mapped
@@ -135,3 +134,14 @@ puts $handle [format "%-24s %d" flops $flops]
 close $handle
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+
+# OpenROAD's link_design joins the two sides of an assign into one net and
+# drops an assign of a constant, which leaves that output undriven. The
+# ports keep the RTL's vectors, so a netlist with any assign is refused.
+set handle [open $out_dir/synth.v]
+set assigns [regexp -all -line {^\s*assign\s} [read $handle]]
+close $handle
+if {$assigns} {
+    file delete $out_dir/synth.v
+    error "$assigns assign statements in synth.v"
+}

@@ -80,45 +80,22 @@ def cell_models(names, target):
 
 
 # ==========================================================================
-# Netlist wrapper
+# Netlist ports
 # ==========================================================================
 
-# Netlists carry one escaped port per bit (\ahb_haddr[0]). The flat module
-# is renamed and wrapped in an edgero_pme with the buses of the RTL.
-def wrap_netlist(netlist, target):
+# The bench connects the RTL's vector ports by name, and iverilog's width
+# warnings stop the run. A port split into escaped bits (\ahb_haddr[0])
+# is refused here by name, because iverilog would only say it is missing.
+def check_ports(netlist):
     text = netlist.read_text()
-    header = re.search(r"^module\s+edgero_pme\s*\(", text, re.M)
-    if not header:
+    if not re.search(r"^module\s+edgero_pme\s*\(", text, re.M):
         fail(f"no module edgero_pme in {netlist}")
-    text = text[:header.start()] + "module edgero_pme_cells (" + text[header.end():]
-
-    ports = {}
-    for direction, name in re.findall(r"^\s*(input|output)\s+(\\\S+|\w+)\s*;", text, re.M):
-        bit = re.fullmatch(r"\\(\w+)\[(\d+)\]", name)
-        base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
-        entry = ports.setdefault(base, [direction, set()])
-        if index is not None:
-            entry[1].add(index)
-    if not ports:
+    declarations = re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", text, re.M)
+    if not declarations:
         fail(f"no ports found in {netlist}")
-
-    wrapper = ["module edgero_pme ("]
-    wrapper.append(",\n".join(f"  {base}" for base in ports))
-    wrapper.append(");")
-    connections = []
-    for base, (direction, bits) in ports.items():
-        if bits:
-            wrapper.append(f"  {direction} [{max(bits)}:0] {base};")
-            connections += [f"    .\\{base}[{index}] ({base}[{index}])" for index in sorted(bits)]
-        else:
-            wrapper.append(f"  {direction} {base};")
-            connections.append(f"    .{base} ({base})")
-    wrapper.append("  edgero_pme_cells cells (")
-    wrapper.append(",\n".join(connections))
-    wrapper.append("  );")
-    wrapper.append("endmodule")
-
-    target.write_text(text + "\n" + "\n".join(wrapper) + "\n")
+    split = sorted({name[1:].split("[")[0] for name in declarations if re.fullmatch(r"\\\w+\[\d+\]", name)})
+    if split:
+        fail(f"{netlist} splits {len(split)} ports into single bits, such as {split[0]}")
     return text
 
 
@@ -157,9 +134,9 @@ def main():
     else:
         if not options.netlist or not Path(options.netlist).is_file():
             fail(f"netlist not found: {options.netlist}")
-        text = wrap_netlist(Path(options.netlist), build / "netlist.v")
+        text = check_ports(Path(options.netlist))
         cells = set(CELL_NAME.findall(text))
-        design_files = [str(build / "netlist.v")]
+        design_files = [str(Path(options.netlist).resolve())]
 
     if not options.chains:
         plusargs.append("+scan_out_low")

@@ -76,6 +76,7 @@ if module.group(1) != design["top"]:
 body = module.group(3)
 
 identifier = r"(\\\S+|[A-Za-z_][\w$]*)"
+declared = {}
 ports = {}
 cells = {}
 loads = {}
@@ -83,12 +84,15 @@ for statement in body.split(";"):
     statement = statement.strip()
     if not statement:
         continue
-    declaration = re.match(r"(input|output|inout)\s+(.*)$", statement, re.S)
+    declaration = re.match(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?" + identifier + r"$", statement, re.S)
     if declaration:
-        if "[" in declaration.group(2).split("\\")[0]:
-            fail(f"bus port declaration in the netlist: {statement[:60]}")
-        for name in re.findall(identifier, declaration.group(2)):
-            ports[plain(name)] = declaration.group(1)
+        direction, first, last, name = declaration.groups()
+        declared[name] = direction
+        if first is None:
+            ports[plain(name)] = direction
+        else:
+            for index in range(min(int(first), int(last)), max(int(first), int(last)) + 1):
+                ports[f"{name}[{index}]"] = direction
         continue
     if re.match(r"(wire|reg|supply0|supply1|tri)\b", statement):
         continue
@@ -251,18 +255,16 @@ def escaped(name):
 
 
 connections = []
-for port, direction in sorted(ports.items()):
-    bit = re.match(r"scan_(in|out)\[(\d+)\]$", port)
+for port, direction in sorted(declared.items()):
+    port = plain(port)
     if port in CLOCKS:
         signal = "scan_clk"
     elif port in RESETS:
         signal = "reset_n"
-    elif port == "scan_en":
-        signal = "scan_en"
-    elif bit:
-        signal = f"scan_{bit.group(1)}[{bit.group(2)}]"
+    elif re.fullmatch(r"scan_en|scan_(in|out)(\[\d+\])?", port):
+        signal = port
     elif direction == "input":
-        signal = "1'b0"
+        signal = "'0"
     else:
         signal = ""
     connections.append(f"        .{escaped(port)}({signal})")

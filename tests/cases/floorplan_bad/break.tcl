@@ -69,12 +69,12 @@ proc next_scan_input {net} {
 }
 
 proc head_of {chain} {
-    return [next_scan_input [[[ord::get_db_block] findBTerm "scan_in\\\[$chain\\\]"] getNet]]
+    return [next_scan_input [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]]
 }
 
 # Input pin of the buffer that drives a scan_out port
 proc tail_of {chain} {
-    set net [[[ord::get_db_block] findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [[$iterm getInst] findITerm A]

@@ -23,7 +23,7 @@ def pin(statement, name):
 
 # Statement of the first scan flop after a chain's input, through buffers
 def first_flop(chain):
-    net = f"\\scan_in[{chain}] "
+    net = f"scan_in[{chain}]"
     for _ in range(20):
         for index, statement in enumerate(statements):
             if re.match(r"\s*SDFH", statement) and pin(statement, "SI") == net:
@@ -37,15 +37,24 @@ def first_flop(chain):
     sys.exit(1)
 
 
+def rewire(index, name, net):
+    statement = statements[index]
+    changed = statement.replace(f".{name}({pin(statement, name)})", f".{name}({net})")
+    if changed == statement:
+        print(f"pin {name} of statement {index} not found")
+        sys.exit(1)
+    statements[index] = changed
+
+
 # Engine chain 5 cut at its first flop, whose SI takes its own QN
 index = first_flop(5)
-statement = statements[index]
-statements[index] = statement.replace(f".SI({pin(statement, 'SI')})", f".SI({pin(statement, 'QN')})")
+rewire(index, "SI", pin(statements[index], "QN"))
 
-# First flop of engine chain 9 taken off scan_en, so that it loads D while
-# the chain shifts. Its wiring is intact.
+# First flop of engine chain 9 taken off its scan enable net, which is
+# scan_en or a buffer of it, so that it loads D while the chain shifts. Its
+# wiring is intact.
 index = first_flop(9)
-statements[index] = statements[index].replace(".SE(scan_en)", ".SE(1'b0)")
+rewire(index, "SE", "1'b0")
 
 with open(target, "w") as handle:
     handle.write(";".join(statements))
