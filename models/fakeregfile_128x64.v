@@ -17,7 +17,10 @@ module fakeregfile_128x64 (
     reg [63:0] memory [0:127];
 
     // Last access of each port. These are blocking so that whichever port
-    // runs second on a shared edge sees the other and returns X.
+    // runs second on a shared edge sees the other. A read of the row that
+    // is written on the same edge returns X and also raises an error,
+    // because a two-state simulator turns that X into a word that can
+    // pass for real data.
     /* verilator lint_off BLKSEQ */
     reg        write_seen;
     reg        read_seen;
@@ -44,8 +47,10 @@ module fakeregfile_128x64 (
             write_seen = 1'b1;
             write_time = $realtime;
             write_row  = waddr_in;
-            if (read_seen && read_time == $realtime && read_row == waddr_in)
+            if (read_seen && read_time == $realtime && read_row == waddr_in) begin
                 rdata_out <= {64{1'bx}};
+                $error("row %0d read and written on one edge", waddr_in);
+            end
         end
     end
 
@@ -58,8 +63,10 @@ module fakeregfile_128x64 (
             read_seen = 1'b1;
             read_time = $realtime;
             read_row  = raddr_in;
-            if (write_seen && write_time == $realtime && write_row == raddr_in)
+            if (write_seen && write_time == $realtime && write_row == raddr_in) begin
                 rdata_out <= {64{1'bx}};
+                $error("row %0d read and written on one edge", raddr_in);
+            end
             else
                 rdata_out <= memory[raddr_in];
         end
