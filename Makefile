@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 PLACED      ?= $(BUILD)/place/place.odb
 PLACEMENT   ?= legal
 
-.PHONY: all synth scan floorplan pdn global stitch place trunk cts route eco final views signoff trunk-report check-trunk-fails scan-shift scan-shift-fails reset-sim check-reset-fails image layout-image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
+.PHONY: all synth scan floorplan pdn global stitch place trunk cts global-route route eco final views signoff trunk-report trunk-report-doc check-trunk-fails check-views check-views-fails scan-shift scan-shift-fails reset-sim check-reset-fails check-drop-fails image layout-image early check-floorplan check-floorplan-fails flow-ci model test clean FORCE
 
 all: place
 
@@ -89,7 +89,7 @@ $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sha256
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch/stitch.log | grep -E '^\[(ERROR|INFO FLW)' || true
 	@test $@ -nt $<
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/stitch/stitch.odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/stitch/stitch.odb flow/place.tcl constraints/flow.sdc constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
@@ -97,21 +97,37 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
 	@test $@ -nt $<
 	@head -4 $(BUILD)/place/timing.rpt
 
-$(BUILD)/trunk/inputs.sha256: $(BUILD)/place/place.odb flow/trunk.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/trunk/inputs.sha256: $(BUILD)/place/place.odb flow/trunk.tcl constraints/flow.sdc constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/trunk/trunk.odb: $(BUILD)/trunk/inputs.sha256
 	$(OPENROAD) flow/trunk.tcl 2>&1 | tee $(BUILD)/trunk/trunk.log | grep -E '^\[(ERROR|INFO FLW)' || true
 	@test $@ -nt $<
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/trunk/trunk.odb flow/cts.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/trunk/trunk.odb flow/cts.tcl flow/shift_hold.tcl constraints/flow.sdc \
+		constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
+# Trees and func repair, then hold repair in shift in a session of its own
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log | grep -E '^\[(ERROR|INFO FLW)' || true
+	@test $(BUILD)/cts/cts_func.odb -nt $<
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/cts/shift_hold.log | grep -E '^\[(ERROR|INFO FLW)' || true
 	@test $@ -nt $<
+	@cat $(BUILD)/cts/shift_hold.rpt
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb flow/route.tcl $(COMMON) FORCE
+$(BUILD)/route/global.sha256: $(BUILD)/cts/cts.odb flow/route_global.tcl scripts/trunk_report.tcl \
+		constraints/flow.sdc constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+# Global route, repair on its parasitics, and the trunk report there
+$(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(BUILD)/route/global.log | grep -E '^\[(ERROR|INFO GRT-0303)' || true
+	@test $@ -nt $<
+	@cat $(BUILD)/route/global.rpt
+	@sed -n '/^eng_clk tree/,$$p' $(BUILD)/route/global_trunk.log
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/route/global.odb flow/route.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
@@ -120,7 +136,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	@cat $(BUILD)/route/route.rpt
 
 # Last repairs on the routed database, as a scripted ECO round
-$(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl constraints/flow.sdc constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/route/eco.odb: $(BUILD)/route/eco.sha256
@@ -158,6 +174,7 @@ stitch:    $(BUILD)/stitch/stitch.odb
 place:     $(BUILD)/place/place.odb
 trunk:     $(BUILD)/trunk/trunk.odb
 cts:       $(BUILD)/cts/cts.odb
+global-route: $(BUILD)/route/global.odb
 route:     $(BUILD)/route/route.odb
 eco:       $(BUILD)/route/eco.odb
 final:     $(BUILD)/final/final.odb
@@ -234,6 +251,35 @@ check-trunk-fails: $(BUILD)/cts/cts.odb
 	done < tests/cases/trunk_bad/expected.txt
 	@echo "trunk_report refused the broken tree as expected"
 
+# Generated account of the clock trees for the top, from the trunk report
+# of the final database on extracted parasitics
+TRUNK_RUN  ?= $(BUILD)
+
+trunk-report-doc:
+	python3 scripts/trunk_report_doc.py $(BUILD)/final/final.odb $(BUILD)/final/final_trunk.rpt \
+		doc/trunk_report.rst --run "$(TRUNK_RUN)"
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+check-views: $(BUILD)/views/$(DESIGN)_FF.lib
+	python3 scripts/check_views.py $(BUILD)/views $(BUILD)/final/final.odb
+
+# The broken copy of the views from tests/cases/views_bad must be refused,
+# with each of the faults that it was given.
+VIEWS_BAD   := $(BUILD)/views_bad
+
+check-views-fails: $(BUILD)/views/$(DESIGN)_FF.lib
+	@mkdir -p $(VIEWS_BAD)
+	python3 tests/cases/views_bad/break.py $(BUILD)/views $(VIEWS_BAD)
+	! python3 scripts/check_views.py $(VIEWS_BAD) $(BUILD)/final/final.odb > $(VIEWS_BAD)/check.log 2>&1
+	@grep FAIL $(VIEWS_BAD)/check.log
+	@while read -r finding; do \
+		grep -qF "$$finding" $(VIEWS_BAD)/check.log || { echo "missing: $$finding"; exit 1; }; \
+	done < tests/cases/views_bad/expected.txt
+	@echo "check_views refused the broken views as expected"
+
 # ==========================================================================
 # Scan shift simulation
 # ==========================================================================
@@ -292,6 +338,29 @@ check-reset-fails:
 	@echo "reset_sim refused the RTL without the cmt_valid reset as expected"
 
 # ==========================================================================
+# Scoreboard read-back drop
+# ==========================================================================
+
+# The RTL without the scoreboard's read-back drop must fail the bench on the
+# register file model's error for a row read and written on one edge.
+DROP_BAD    := $(BUILD)/scoreboard_drop
+
+check-drop-fails:
+	@rm -rf $(DROP_BAD)
+	@mkdir -p $(DROP_BAD)/tree/signoff $(DROP_BAD)/tree/tests
+	@cp -r design.json rtl models model tb $(DROP_BAD)/tree/
+	@cp signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml $(DROP_BAD)/tree/signoff/
+	@cp -r tests/cases $(DROP_BAD)/tree/tests/
+	patch -s -p1 -d $(DROP_BAD)/tree < tests/cases/scoreboard_drop/no_drop.patch
+	! (cd $(DROP_BAD)/tree && signoff run signoff/$(DESIGN).toml -j $(THREADS) --only bench \
+		--out $(abspath $(DROP_BAD))/bench) > $(DROP_BAD)/bench.log 2>&1
+	@grep FAIL $(DROP_BAD)/bench.log
+	@while read -r finding; do \
+		grep -qF "$$finding" $(DROP_BAD)/bench.log || { echo "missing: $$finding"; exit 1; }; \
+	done < tests/cases/scoreboard_drop/expected.txt
+	@echo "the bench refused the RTL without the scoreboard read-back drop as expected"
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
@@ -303,7 +372,9 @@ signoff:
 	$(MAKE) views || exit 1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) trunk-report TREE=$(BUILD)/final/final.odb PARASITICS=extracted || status=1; \
+	$(MAKE) trunk-report-doc || status=1; \
 	$(MAKE) check-trunk-fails || status=1; \
+	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-shift scan-shift-fails SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(BUILD)/final/final.v CHAINS=--chains || status=1; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/final/final.odb || status=1; \
@@ -322,8 +393,8 @@ test:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage --out build/test/bench
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --out build/test/mutants
 	$(MAKE) flow-ci
-	$(MAKE) reset-sim check-reset-fails
-	@echo "test: 4 passed, 0 failed"
+	$(MAKE) reset-sim check-reset-fails check-drop-fails
+	@echo "test: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -369,14 +369,23 @@ and repeaters about every 60 um. The plan asks for a double-width,
 double-spacing rule on the trunk. The kit's rule deck refuses M6 and M7
 wires at an even multiple of the least width (M6.W.3, M7.W.3) and vias
 narrower than their wire, so the rule as built doubles the spacing and
-keeps the least width; the double width is a listed miss. Each
-regional clock gate stands at a trunk tap near its region's centroid, beside
-an ungated tap for that region's always-on registers. Shorter arms are
-padded so that every tap's arrival is within 15 ps of the others at both
-corners. Clock tree synthesis builds each region's tree below its taps only.
-Every memory-port register hangs in a leaf group of its own, padded to one
-common arrival within 20 ps at both corners, because sign-off holds port
-registers to within 44 ps of their mean (5% of 889 ps).
+keeps the least width; the double width is a listed miss.
+
+Each region's registers are cut into slices along the strip, by kind
+(gated, ungated, gated port registers, ungated port registers). A slice is
+at most 110 um wide and holds at most 700 sinks, and a gap of more than
+15 um between registers, such as a bank between two channels, always ends
+a slice. The regional clock gate stands at a trunk tap near its region's
+centroid and drives the gated slice nearest to it. Every other gated slice
+has a copy of the gate at its centroid, on a trunk tap of its own, with
+the same enable and test enable. Ungated slices hang on ungated taps
+through a leaf driver. Shorter arms are padded so that every tap's arrival
+is within 15 ps of the others at both corners. Clock tree synthesis builds
+a tree below each gate and leaf driver only, and the trees are legalized
+before their groups are padded to one common mean arrival within 20 ps at
+both corners. Memory-port registers form groups of their own, because
+sign-off holds port registers to within 44 ps of their mean (5% of
+889 ps).
 
 Insertion is the latest arrival, with the late derate, from the ``eng_clk``
 port with its SDC driver to every flop and SRAM clock pin on the extracted
@@ -407,8 +416,12 @@ groups' trees short. These are listed misses.
 ------------------
 
 Each of the four regions (fetch, window, staging, completion) has one clock
-gate, ``pme_clock_gate``, an SLVT ICG cell behind a wrapper. Its enable is a
-register on the region's ungated tap, placed beside the gate. The register
+gate in the RTL, ``pme_clock_gate``, an SLVT ICG cell behind a wrapper. The
+layout adds copies of that cell, one for each further gated slice of the
+region (section 6.1), named after the gate with a number. Every copy shares
+the gate's enable and test enable nets, so the netlist is the RTL's gate
+repeated. Its enable is a register on the region's ungated tap, placed
+beside the gate. The register
 is launched late and captured early, so it has about 700 ps at the slow
 corner. The enable is the region's busy state ORed with the synchronized
 engine reset and with a wake request from the unit upstream. A region's busy

@@ -14,7 +14,9 @@ finding below is a fault that was shown with a concrete case, and each row
 names the fix and the bench run, model or flow run that covers it. The first
 twelve rows (R1 to R12) come from the first reading of the plan, the rows
 marked S from a second reading of the plan and the requirements, and the row
-marked T from the trial that the plan asked for before the floorplan. Bench runs
+marked T from the trial that the plan asked for before the floorplan, and the
+rows marked U from a reading of the clock gate copies of section 6 of the
+design specification against the requirements, before they were built. Bench runs
 are named by their plusargs (``test=NAME``), Murphi models by their file
 under ``murphi/``, and flow runs by their record under ``runs/``.
 
@@ -225,3 +227,159 @@ case loses or duplicates data, hangs the engine or misses a sign-off bar.
        to 44.7% against 54%, a listed miss.
      - high
      - ``runs/desc_store_trial.rst``, ``runs/floorplan_upright.rst``
+   * - U1
+     - One enable register must reach every copy of its region's gate in
+       the same cycle.
+     - The enable register stands beside the region's original gate, and
+       its output now runs to copies up to about 200 um away. If the
+       farthest copy misses its clock-gating setup at SS, its slice opens a
+       cycle after the others. The producer holds its transfer for the one
+       wake-up cycle only, so that slice misses the first transfer, and
+       during reset it misses one of the two gated edges that the reset
+       length allows. At FF a copy's tap can lie 15 ps later than the
+       enable register's clock, which narrows the hold at ENA.
+     - The enable register is placed at the middle of its region's copies,
+       not beside one gate, and its net is buffered to all of them. Each
+       copy's ENA carries the ICG's setup and hold checks at both corners,
+       and section 6.2 gives the time left after the route to the farthest
+       copy in place of the present 700 ps. The register is not duplicated
+       per copy, because equivalence would then have to match the
+       duplicates.
+     - medium
+     - Clocking review of the gate copies (specification, section 6.2)
+   * - U2
+     - The copy rule puts port registers that have no ready behind a gate.
+     - The proposal gives each memory-port register slice of a region a
+       copy of the region's gate. The read-return, credit and
+       acknowledgement port registers have no ready and stand outside the
+       gates. Sliced with the others, they lose descriptor beats and
+       credits that return while their region is gated, which is the case
+       of row R3.
+     - Copies serve the gated port registers only (read request, write
+       request and write data). The ungated port registers keep ungated
+       taps, and their groups are padded to the arrival of the port copies.
+     - high
+     - Clocking review of the gate copies (specification, section 6.2)
+   * - U3
+     - The spine delay moves into the trunk, so the insertion table does
+       not close.
+     - The outer slices of the end regions hung on spines of two or three
+       repeaters at about 60 um, so their copies need taps about 120 to
+       180 um of trunk beyond the gate taps that set the 130 ps trunk row.
+       The trunk row grows by two or three stages, each new branch and its
+       pads load the stage it hangs on, and the balance pads pass the
+       growth to every tap. Only the leaf driver stage leaves the path. A
+       700-sink tree still takes three levels at a fanout of nine
+       (9^3 = 729), so the 120 ps tree row does not fall, and the 20 ps
+       margin cannot take two trunk stages at SS. Trees balanced on
+       placement estimates also read short, as in the first pass
+       (476.4 ps against 350 ps).
+     - The trunk row is derived to the farthest copy tap from the first
+       pass's stage delay. The sink limit is set per slice from its tap's
+       arrival, so that trunk, gate and tree stay within 330 ps, and far
+       copies take smaller slices whose trees lose a level (40 ps at the
+       table's 120 ps for three levels). Copy trees are balanced on
+       extracted figures. The change is used only once this table closes.
+     - high
+     - Clocking review of the gate copies (specification, section 6.1)
+   * - U4
+     - Copies built as separate trees add skew between slices of one
+       region.
+     - A port copy whose slice is small enough for two levels (81 sinks or
+       fewer at fanout nine) arrives about one level, or 40 ps, ahead of a
+       700-sink copy of the same region. With the 15 ps tap balance and
+       the 50 ps tree spread this gives about 105 ps against 80 ps. The
+       gate delay also differs with each copy's load. The clock paths of
+       two slices now split at the trunk branch, so OCV applies to the
+       branch, pads, gate and tree of each, and setup and hold across a
+       slice boundary lose the common-path credit that the shared gate
+       gave. The window's one-cycle hazard check crosses such boundaries.
+     - Every copy's tree is built to one target arrival below its gate, and
+       short trees are padded on the gated side. The skew split is restated
+       as 15 ps between taps, 50 ps over all copies' gates and trees across
+       regions, and 15 ps margin, at both corners. Port copies and the
+       ungated port groups are held within 20 ps of one arrival, as before.
+     - high
+     - Clocking review of the gate copies (specification, section 6.1)
+   * - U5
+     - Pads balance the 25 taps at one corner only.
+     - The taps nearest the root are padded to the arrival of taps near
+       the strip ends, so some tap paths are mostly pad buffers and others
+       mostly repeated M6 and M7 wire. Buffer and wire delays scale
+       differently from SS to FF, so taps matched within 15 ps at SS spread
+       at FF. The first pass's worst skew was at FF (123.0 ps), and the
+       change widens the range of pad depth from the old farthest tap to
+       the strip ends.
+     - Every tap path has the same number of buffer stages with similar
+       wire per stage, with near branches delayed by a detour on M6 and M7
+       rather than by extra pads. Tap balance is reported at SS and FF and
+       must be within 15 ps at each.
+     - medium
+     - Clocking review of the gate copies (specification, section 6.1)
+   * - U6
+     - The ungated clock load that toggles in idle grows.
+     - With all four enables low, the trunk, its pads and taps, the ungated
+       trees and the gates' clock pins still toggle at 1.125 GHz. The
+       change adds about 16 taps, each with a branch to its slice, pads up
+       to the latest tap's arrival, and the clock pin and latch of one more
+       SLVT ICG, while the spine wire that it removes was gated and still in
+       idle. The plan gives no idle power or ungated capacitance limit, so
+       the growth cannot be checked against the budget that the
+       requirements name as the reason for the gates.
+     - Section 6 states an ungated clock capacitance limit, and the clock
+       tree stage reports it. Balance pads go below the copies where the
+       enable timing of U1 allows, because a pad behind a gate stops in
+       idle, and two neighbouring slices of one region share a tap.
+     - medium
+     - Clocking review of the gate copies (specification, section 6.2)
+   * - U7
+     - One gate per enable in the RTL meets several ICG cells in the
+       netlist.
+     - The RTL has one ``pme_clock_gate`` per region, and the netlist after
+       clock tree synthesis has about 20 ICG cells on one ENA net and one SE
+       net per region. If the equivalence run keeps the ICG as a black box or
+       matches it by instance, a register moved to a copy is clocked by an
+       output with no counterpart, and the proof fails or needs a waiver.
+       The requirements name four regional gates, and the gated share, the
+       trunk report per region and the flow's queries look for those four.
+     - Copies are made of the wrapper instance and named after it with a
+       copy number, so queries, the gated-share count and the trunk report
+       find them through the wrapper. The equivalence run reads the ICG by
+       its function (latch and AND), so a register behind any copy is
+       proven to see ``eng_clk`` gated by its region's enable. Section 6.2
+       and the integration notes say that each regional gate is built as
+       several cells on one enable register.
+     - medium
+     - Clocking review of the gate copies (specification, section 6.2)
+   * - U8
+     - A copy left off ``scan_en`` can pass the shift simulation.
+     - In shift mode SE holds each copy open whatever its ENA. The enable
+       register is itself a scan flop, so a copy whose SE is not on
+       ``scan_en`` corrupts its chain only while that register holds 0. A
+       shift pattern that keeps a region's enable register at 1 hides the
+       fault. The serpentine chains also cross slice boundaries, so shift
+       hold now depends on the copy-to-copy skew of U4.
+     - The shift simulation uses a pattern that puts 0 in every enable
+       register for part of the shift (an alternating pattern does), and
+       shift hold across copies is repaired with functional hold.
+     - low
+     - Clocking review of the gate copies (specification, section 7)
+   * - U9
+     - Sections 6.1 and 6.2 do not describe what the change replaces or
+       what it builds.
+     - The plan shows one gate per region at a tap near its centroid, and
+       neither the 110 um slices nor the spines appear in it. After the
+       change these statements are false: the gate's place and the count
+       of taps, trees built below the region's taps only, port leaf groups
+       padded within 20 ps, the trunk and tree rows of the budget table,
+       the skew split, one clock gate per region, and the enable register
+       beside the gate with its 700 ps.
+     - Section 6.1 gains the slice rule (at most 110 um and 700 sinks, cut
+       by count along the strip, with the 700 derived from three levels at
+       fanout nine) and the copy rule, and its table and skew split follow
+       U3 and U4. Section 6.2 follows U1 and U7. Sections 4.1, 4.2 and 7
+       hold if each clock gate is read as each copy, and the reset length
+       of section 4.2 holds once U1 is met.
+     - low
+     - Clocking review of the gate copies (specification, sections 6.1 and
+       6.2)

@@ -108,6 +108,48 @@ proc require_constrained {} {
 }
 
 # ==========================================================================
+# Clock network
+# ==========================================================================
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Latest rising clock arrival at a pin, in ps, by corner
+proc arrivals {pin} {
+    get_property $pin arrival_max_rise
+    set found [dict create]
+    foreach vertex [sta::Pin_vertices $pin] {
+        if {$vertex eq "NULL"} continue
+        set paths [sta::Vertex_path_iterator $vertex rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set scene [lindex [sta::Path_tag $path] 1]
+            set value [expr {[sta::Path_arrival $path] * 1e12}]
+            if {![dict exists $found $scene] || $value > [dict get $found $scene]} {
+                dict set found $scene $value
+            }
+        }
+        $paths finish
+    }
+    foreach scene {SS FF} {
+        if {![dict exists $found $scene]} {
+            utl::error FLW 14 "no $scene clock arrival at [get_full_name $pin]"
+        }
+    }
+    return $found
+}
+
+# ==========================================================================
 # Stage checks
 # ==========================================================================
 

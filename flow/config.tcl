@@ -156,6 +156,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set slvt_share_max    0.32
 
+# scan_en tree: leaf and middle bins (x, y) and spine sections, in um
+set scan_enable_buffer    BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_bin   {5.4 14.4}
+set scan_enable_middle_bin {27.0 1000.0}
+set scan_enable_section    54.0
+
 # ==========================================================================
 # Routing
 # ==========================================================================
@@ -178,11 +184,18 @@ set trunk_layers      {M6 M7}
 
 set route_end_iter    64
 
+# Repair on global-route parasitics, margins in ps. Hold keeps room for
+# flat timing at the top and for the drop to extraction, which was 30 ps
+# at FF from placement estimates in the first pass.
+set route_setup_margin 10
+set route_hold_margin  25
+
 # ECO round on the routed database, margins in ps. Hold keeps some slack
 # for the top, where flat timing read a block's hold a few ps worse.
 set eco_setup_margin   0
 set eco_hold_margin    10
 set eco_buffer_percent 2
+set eco_route_attempts 4
 
 # ==========================================================================
 # Final
@@ -225,12 +238,17 @@ set trunk_buffer      BUFx12f_ASAP7_75t_SL
 set tap_buffer        BUFx6f_ASAP7_75t_SL
 set leaf_buffer       BUFx12f_ASAP7_75t_SL
 set pad_buffers       {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set gate_cell         ICGx3_ASAP7_75t_SL
 set repeater_distance 60.0
 
 # Registers of one kind in a region are cut into slices along the strip no
-# wider than this, each with a driver of its own, because the placement
-# spreads some units over most of the strip.
+# wider than this and of no more sinks, each with a driver or a gate of its
+# own, because the placement spreads some units over most of the strip and
+# one tree of 3,000 sinks came out 120 ps deeper than the budget.
 set cluster_span      110.0
+set cluster_sinks     700
+set cluster_gap       15.0
+set cluster_min       16
 
 # The kit's deck refuses M6 and M7 wires of an even multiple of the least
 # width (M6.W.3, M7.W.3) and vias narrower than their wire, so the trunk
@@ -255,8 +273,11 @@ set cts_wire_layer    M5
 set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer   BUFx12f_ASAP7_75t_SL
 
-# Clocks that get ordinary trees from their ports
+# Clocks that get ordinary trees from their ports, and the pads at their
+# roots that bring them to eng_clk's insertion for shift
 set other_clocks      {cxl_clk fab_clk}
+set root_pad_cell     BUFx4_ASAP7_75t_SL
+set root_pad_max      20
 
 # Leaf groups are padded until their mean arrivals lie this close.
 set leaf_window_ps    20
@@ -264,4 +285,5 @@ set leaf_window_ps    20
 # Repair after the trees, margins in ps
 set setup_margin_ps   0
 set hold_margin_ps    5
+set shift_hold_margin 25
 set repair_buffer_percent 10

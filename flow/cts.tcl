@@ -9,7 +9,7 @@ read_libs_corners
 set_rc
 
 # Clocks stay ideal until the trees are built.
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 
 set out_dir [stage_dir cts]
 set block [ord::get_db_block]
@@ -44,19 +44,6 @@ proc um {value} {
 proc centre {object} {
     set box [$object getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc sta_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 
 # Tree wires as M5, trunk wires as their own layers
@@ -178,34 +165,14 @@ foreach entry $rejoin {
 # Leaf balance
 # ==========================================================================
 
+# The builder leaves buffers over the banks, and legalization moved some
+# of them 65 to 83 um from their registers after the first pass had
+# balanced on their first places (runs/clock_depth.rst). The trees are
+# legalized before they are balanced.
+detailed_placement
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 estimate_clock_parasitics
-
-# Latest rising arrival at a pin, in ps, by corner
-proc arrivals {pin} {
-    get_property $pin arrival_max_rise
-    set found [dict create]
-    foreach vertex [sta::Pin_vertices $pin] {
-        if {$vertex eq "NULL"} continue
-        set paths [sta::Vertex_path_iterator $vertex rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            set scene [lindex [sta::Path_tag $path] 1]
-            set value [expr {[sta::Path_arrival $path] * 1e12}]
-            if {![dict exists $found $scene] || $value > [dict get $found $scene]} {
-                dict set found $scene $value
-            }
-        }
-        $paths finish
-    }
-    foreach scene {SS FF} {
-        if {![dict exists $found $scene]} {
-            utl::error FLW 83 "no $scene clock arrival at [get_full_name $pin]"
-        }
-    }
-    return $found
-}
 
 # Register pins of each group
 set group_pins [dict create]
@@ -377,11 +344,79 @@ spread_table "Leaf groups after balance (ps, late)" $balanced
 note "  %-24s %8d" "pads added" [llength $pads]
 
 # ==========================================================================
+# cxl_clk and fab_clk roots
+# ==========================================================================
+
+# In shift, scan_clk drives all three clock ports, so the synchronizers'
+# first stages and the commit channel outputs see the difference between
+# these trees and eng_clk's. Pads at each root bring their mean arrival to
+# eng_clk's. Their own port budgets count from their own mean arrival, so
+# the delay costs the functional interfaces nothing.
+proc mean_arrival {pins scene} {
+    set values [lmap pin $pins { dict get [arrivals $pin] $scene }]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set eng_pins [concat {*}[dict values $group_pins]]
+set eng_mean [mean_arrival $eng_pins SS]
+note ""
+note "Clock roots (ps, mean late arrival at SS)"
+note "  %-10s %8s %8s %6s" clock before after pads
+foreach port $other_clocks {
+    set port_net [[$block findBTerm $port] getNet]
+    set pins [lmap iterm [lindex [tree_below $port_net] 0] { sta_pin $iterm }]
+    set before [mean_arrival $pins SS]
+
+    # Pads go after the root buffer: ahead of it they take the port's weak
+    # driver off the root buffer's input, and the first one read faster.
+    set roots [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $roots] != 1 || ![regexp {^(BUF|INV)} [[[lindex $roots 0] getMaster] getName]]} {
+        utl::error FLW 88 "$port drives [llength $roots] loads, not one root buffer"
+    }
+    set root_net [[output_of [lindex $roots 0]] getNet]
+    lassign [centre [lindex $roots 0]] px py
+    set px [expr {round($px * $dbu)}]
+    set py [expr {round($py * $dbu)}]
+    set count 0
+    set pad_delay 0.0
+    while {$count < $root_pad_max} {
+        set now [mean_arrival $pins SS]
+        set lag [expr {$eng_mean - $now}]
+        if {$pad_delay > 0 && $lag < $pad_delay / 2} break
+        if {$pad_delay == 0 && $lag <= 0} break
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $root_pad_cell] pad_root_${port}_[incr count]]
+        set x [expr {min(max($px, [[$block getCoreArea] xMin] + 2 * $dbu), [[$block getCoreArea] xMax] - 2 * $dbu)}]
+        set y [expr {min(max($py, [[$block getCoreArea] yMin] + 2 * $dbu), [[$block getCoreArea] yMax] - 2 * $dbu)}]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set padded [odb::dbNet_create $block clk_pad_root_${port}_$count]
+        $padded setSigType CLOCK
+        foreach iterm [$root_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $padded
+        }
+        [$pad findITerm A] connect $root_net
+        [$pad findITerm Y] connect $padded
+        estimate_clock_parasitics
+        if {$pad_delay == 0} {
+            set pad_delay [expr {[mean_arrival $pins SS] - $now}]
+            if {$pad_delay <= 0} {
+                utl::error FLW 87 "a root pad added no delay to $port"
+            }
+        }
+    }
+    note "  %-10s %8.1f %8.1f %6d" $port $before [mean_arrival $pins SS] $count
+}
+note "  %-10s %8.1f" eng_clk $eng_mean
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 
-# Shift paths (SI) take hold repair too, so scan_en is left free.
-unset_case_analysis [get_ports $scan_enable_port]
+# Port budgets count from each clock's mean arrival, which the pads above
+# moved, so the constraints are read again.
+read_constraints constraints/flow.sdc
 estimate_clock_parasitics
 
 proc timing_line {title} {
@@ -401,8 +436,13 @@ note "Timing (ps), placement estimates, clocks propagated"
 note "  %-26s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" "SS hold tns" \
     "FF setup" "FF tns" "FF hold" "FF hold tns"
 timing_line "after the trees"
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out_dir/cts_timing.rpt
 
+# The gate copies put each region's enable on nets up to 200 um long,
+# which no earlier stage has buffered.
 set cells_before [llength [$block getInsts]]
+repair_design
+timing_line "after repair_design"
 repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 set cells_setup [llength [$block getInsts]]
@@ -462,4 +502,4 @@ if {[dict get $counts SL] > $slvt_share_max * $total} {
 global_connect
 require_legal_macros
 require_connected_supplies
-write_db $out_dir/cts.odb
+write_db $out_dir/cts_func.odb

@@ -8,14 +8,102 @@ read_db $build_dir/stitch/stitch.odb
 read_libs
 set_rc
 
-# Clocks stay ideal until the tree is built.
-read_constraints constraints/func.sdc
-
 set out_dir [stage_dir place]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# ==========================================================================
+# Scan enable tree
+# ==========================================================================
+
+# scan_en reaches every scan flop and clock gate. Earlier stages hold it by
+# case analysis. As one free net its delay calculation alone did not end,
+# so it gets a tree by location before any timing: leaf buffers by bin,
+# middle buffers by strip section, and a spine of repeaters along the
+# strip to a root at the port. repair_design then sizes it with the rest.
+set tree_report [open $out_dir/scan_enable.rpt w]
+
+proc net_loads {net_name} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] ne "input"} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+    return $loads
+}
+
+# One buffer for the load pins of each bin, at their centre
+proc buffer_by_bins {net_name loads bin_x bin_y prefix} {
+    set bins [dict create]
+    foreach load $loads {
+        lassign $load pin x y
+        dict lappend bins [list [expr {int($x / $bin_x)}] [expr {int($y / $bin_y)}]] $load
+    }
+    set buffers {}
+    set index 0
+    set largest 0
+    dict for {key members} $bins {
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { lindex $member 2 }]
+        set cx [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set cy [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        set buffer [insert_buffer -buffer_cell $::scan_enable_buffer -net $net_name \
+            -load_pins [lmap member $members { lindex $member 0 }] \
+            -location [list $cx $cy] -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]
+        lappend buffers [list [get_full_name $buffer] $cx $cy]
+        set largest [expr {max($largest, [llength $members])}]
+        incr index
+    }
+    puts $::tree_report [format "%-16s %6d buffers, at most %d loads each" $prefix [llength $buffers] $largest]
+    return $buffers
+}
+
+set port_loads [llength [net_loads $scan_enable_port]]
+lassign $scan_enable_leaf_bin bin_x bin_y
+set leaves [buffer_by_bins $scan_enable_port [net_loads $scan_enable_port] $bin_x $bin_y scan_en_leaf]
+set middle_loads [lmap leaf $leaves {
+    lassign $leaf name x y
+    list [get_pins $name/A] $x $y
+}]
+lassign $scan_enable_middle_bin bin_x bin_y
+set middles [buffer_by_bins $scan_enable_port $middle_loads $bin_x $bin_y scan_en_middle]
+
+# Spine from the east end, each repeater driving its section's middle
+# buffers and the next repeater east
+set sections [dict create]
+foreach middle $middles {
+    lassign $middle name x y
+    dict lappend sections [expr {int($x / $scan_enable_section)}] [list [get_pins $name/A] $x $y]
+}
+set next {}
+foreach section [lsort -integer -decreasing [dict keys $sections]] {
+    set loads [dict get $sections $section]
+    if {$next ne ""} {
+        lappend loads $next
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    set buffer [insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable_port \
+        -load_pins [lmap load $loads { lindex $load 0 }] \
+        -location [list $cx $cy] -buffer_name scan_en_spine_$section -net_name scan_en_spine_${section}_net]
+    set next [list [get_pins [get_full_name $buffer]/A] $cx $cy]
+}
+
+lassign [[$block findBTerm $scan_enable_port] getFirstPinLocation] found px py
+set px [expr {double($px) / $dbu}]
+set py [expr {double($py) / $dbu}]
+insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable_port -load_pins [list [lindex $next 0]] \
+    -location [list [expr {max($px, 2.0)}] $py] -buffer_name scan_en_root -net_name scan_en_root_net
+puts $tree_report [format "%-16s %6d repeaters, root at the port (%.1f, %.1f)" scan_en_spine \
+    [dict size $sections] $px $py]
+puts $tree_report [format "%-16s %6d" "scan_en loads" $port_loads]
+close $tree_report
+
+# Clocks stay ideal until the tree is built.
+read_constraints constraints/flow.sdc
 estimate_parasitics -placement
 
 # ==========================================================================
@@ -39,7 +127,6 @@ estimate_parasitics -placement
 report_design_area
 
 # Placed area by kind of instance, over the core
-set dbu [$block getDbUnitsPerMicron]
 set areas [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

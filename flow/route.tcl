@@ -1,10 +1,10 @@
 # ==========================================================================
-# route.tcl   Global and detailed routing of edgero_pme
+# route.tcl   Detailed routing of edgero_pme
 # ==========================================================================
 
 source flow/common.tcl
 
-read_db $build_dir/cts/cts.odb
+read_db $build_dir/route/global.odb
 read_libs
 set_rc
 
@@ -30,18 +30,6 @@ proc layer_lengths {nets} {
             if {[[$::tech findLayer $layer] getType] eq "ROUTING" && $length > 0} {
                 dict incr lengths $layer $length
             }
-        }
-    }
-    return [dict map {layer length} $lengths { expr {double($length) / $::dbu} }]
-}
-
-# Global-route guide length in um by layer, of some nets
-proc guide_lengths {nets} {
-    set lengths [dict create]
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
         }
     }
     return [dict map {layer length} $lengths { expr {double($length) / $::dbu} }]
@@ -81,101 +69,12 @@ foreach net $trunk {
 }
 
 # ==========================================================================
-# Layers
-# ==========================================================================
-
-set trunk_range [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_range
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# The router holds only CLOCK nets to the clock range, and of those only
-# nets that reach no register clock pin (a gate's CLK is none). Every other
-# clock net is typed SIGNAL while global routing runs and gets its own type
-# back after it.
-set retyped {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && $net ni $trunk} {
-        lappend retyped $net
-        $net setSigType SIGNAL
-    }
-}
-set trunk_types [lmap net $trunk { $net getSigType }]
-foreach net $trunk {
-    $net setSigType CLOCK
-}
-
-# ==========================================================================
-# Global route
-# ==========================================================================
-
-set start [clock seconds]
-pin_access
-set failed [catch {
-    tee -variable global_log [list global_route -congestion_iterations $congestion_iterations \
-        -congestion_report_file $out_dir/congestion.rpt -verbose]
-} message]
-
-foreach net $retyped {
-    $net setSigType CLOCK
-}
-foreach net $trunk type $trunk_types {
-    $net setSigType $type
-}
-
-if {$failed} {
-    write_db $out_dir/route-failed.odb
-    utl::error FLW 54 "global route failed ($message), see $out_dir/congestion.rpt"
-}
-set global_minutes [expr {([clock seconds] - $start) / 60.0}]
-
-# Final congestion table of the router, and its total overflow
-note ""
-note "Global route congestion"
-set overflow ""
-set in_table 0
-foreach line [split $global_log \n] {
-    if {[string match "*Final congestion report*" $line]} {
-        set in_table 1
-        set overflow ""
-    }
-    if {$in_table && [string trim $line] ne ""} {
-        note "  %s" $line
-    }
-    if {$in_table && [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$} [string trim $line] -> total]} {
-        set overflow $total
-        set in_table 0
-    }
-}
-if {$overflow eq ""} {
-    utl::error FLW 55 "no final congestion table in the router's output"
-}
-note "  %-34s %10d" "total overflow" $overflow
-note "  %-34s %10.1f min" "pin access and global route" $global_minutes
-if {$overflow > 0} {
-    utl::error FLW 56 "global route left an overflow of $overflow"
-}
-
-note ""
-note "Trunk guides by layer (um)"
-foreach net $trunk {
-    set line [format "  %-32s" [$net getName]]
-    dict for {layer length} [guide_lengths [list $net]] {
-        append line [format " %s %.1f" $layer $length]
-    }
-    note "%s" $line
-}
-
-write_guides $out_dir/route.guide
-write_db $out_dir/global.odb
-
-# ==========================================================================
 # Detailed route
 # ==========================================================================
 
 set start [clock seconds]
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set violations [detailed_route_num_drvs]
 set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
 
@@ -220,6 +119,18 @@ foreach net $trunk {
     note "%s" $line
 }
 note "  %-34s %10.1f um" "trunk wire off M6 and M7" $trunk_stray
+
+note ""
+note "Regional tree nets on the trunk rule, wire by layer"
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $trunk} {
+        lappend tree_nets $net
+    }
+}
+dict for {layer length} [layer_lengths $tree_nets] {
+    note "  %-6s %12.1f um" $layer $length
+}
 close $report
 
 # ==========================================================================

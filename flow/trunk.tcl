@@ -11,7 +11,7 @@ set_wire_rc -clock -layers $trunk_layers
 
 # Clocks propagate here, so that the taps can be balanced.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 
 set out_dir [stage_dir trunk]
 set block [ord::get_db_block]
@@ -31,35 +31,6 @@ proc um {value} {
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc sta_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# Latest rising eng_clk arrival at a pin, in ps, by corner
-proc arrivals {pin} {
-    get_property $pin arrival_max_rise
-    set found [dict create]
-    foreach vertex [sta::Pin_vertices $pin] {
-        if {$vertex eq "NULL"} continue
-        set paths [sta::Vertex_path_iterator $vertex rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            set scene [lindex [sta::Path_tag $path] 1]
-            set value [expr {[sta::Path_arrival $path] * 1e12}]
-            if {![dict exists $found $scene] || $value > [dict get $found $scene]} {
-                dict set found $scene $value
-            }
-        }
-        $paths finish
-    }
-    foreach scene {SS FF} {
-        if {![dict exists $found $scene]} {
-            utl::error FLW 60 "no $scene clock arrival at [get_full_name $pin]"
-        }
-    }
-    return $found
 }
 
 # New cell centred on a point
@@ -136,6 +107,7 @@ foreach {region gate unit} $clock_regions {
     if {[[$inst findITerm CLK] getNet] ne $port_net} {
         utl::error FLW 64 "$gate.gate is not clocked by eng_clk"
     }
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
     dict set gates $region $inst
     set cells [get_cells -quiet $gate.enable_q*]
     if {[llength $cells] != 1} {
@@ -212,25 +184,76 @@ proc centroid {iterms} {
     return [clear_of_macros [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Sinks in slices along the strip
+# Sinks in slices along the strip. A gap wider than cluster_gap, such as
+# a bank between two channels, always gets a cut, so that no tree spans a
+# macro. Each piece is then cut into as many slices as its span and the
+# sink limit need, each cut at the widest gap within a quarter slice of
+# the equal-count point.
 proc clusters {iterms} {
     set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [centre [$iterm getInst]] 0] $iterm }]]
-    set low [lindex $sorted 0 0]
-    set high [lindex $sorted end 0]
-    set count [expr {max(1, int(ceil(($high - $low) / $::cluster_span)))}]
-    set width [expr {($high - $low) / $count + 1e-6}]
-    set slices [dict create]
+    set pieces {}
+    set piece {}
     foreach entry $sorted {
-        lassign $entry x iterm
-        dict lappend slices [expr {min($count - 1, int(($x - $low) / $width))}] $iterm
+        if {[llength $piece] && [lindex $entry 0] - [lindex $piece end 0] > $::cluster_gap} {
+            lappend pieces $piece
+            set piece {}
+        }
+        lappend piece $entry
     }
-    return [dict values $slices]
+    lappend pieces $piece
+
+    # Pieces too small for a gate of their own join the nearer neighbour
+    set merged 1
+    while {$merged && [llength $pieces] > 1} {
+        set merged 0
+        for {set index 0} {$index < [llength $pieces]} {incr index} {
+            if {[llength [lindex $pieces $index]] >= $::cluster_min} continue
+            set left [expr {$index > 0 ? [lindex $pieces $index 0 0] - [lindex $pieces $index-1 end 0] : 1e9}]
+            set right [expr {$index < [llength $pieces] - 1 ? [lindex $pieces $index+1 0 0] - [lindex $pieces $index end 0] : 1e9}]
+            if {$left <= $right} {
+                set pieces [lreplace $pieces $index-1 $index [concat [lindex $pieces $index-1] [lindex $pieces $index]]]
+            } else {
+                set pieces [lreplace $pieces $index $index+1 [concat [lindex $pieces $index] [lindex $pieces $index+1]]]
+            }
+            set merged 1
+            break
+        }
+    }
+
+    set slices {}
+    foreach piece $pieces {
+        set total [llength $piece]
+        set span [expr {[lindex $piece end 0] - [lindex $piece 0 0]}]
+        set count [expr {max(1, int(ceil($span / $::cluster_span)), int(ceil($total / double($::cluster_sinks))))}]
+        set reach [expr {max(1, $total / (4 * $count))}]
+        set cuts {}
+        for {set slice 1} {$slice < $count} {incr slice} {
+            set ideal [expr {$slice * $total / $count}]
+            set best $ideal
+            set widest -1.0
+            for {set index [expr {max(1, $ideal - $reach)}]} {$index <= min($total - 1, $ideal + $reach)} {incr index} {
+                set gap [expr {[lindex $piece $index 0] - [lindex $piece $index-1 0]}]
+                if {$gap > $widest} {
+                    set widest $gap
+                    set best $index
+                }
+            }
+            lappend cuts $best
+        }
+        lappend cuts $total
+        set first 0
+        foreach cut $cuts {
+            lappend slices [lmap entry [lrange $piece $first $cut-1] { lindex $entry 1 }]
+            set first $cut
+        }
+    }
+    return $slices
 }
 
-# The gate stands at the centroid of its registers, and the slice nearest
-# to it stays on its output, so that spines to the other slices are short.
-# The enable register moves beside the gate first, so that it joins the
-# ungated slice at the gate.
+# The gate stands at the centroid of its registers and keeps the slice
+# nearest to it. Every other slice gets a copy of the gate on a tap of its
+# own, so that no slice waits behind another gate. The enable register
+# moves beside the gate first, so that it joins the ungated slice there.
 set slices [dict create]
 dict for {region gate} $gates {
     lassign [centroid [dict get $members ${region}_gated]] x y
@@ -267,14 +290,12 @@ dict for {region gate} $gates {
 }
 
 # ==========================================================================
-# Taps and spines
+# Taps and gate copies
 # ==========================================================================
 
 set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set leaf_groups {}
 set taps {}
-set spine_nets {}
-set spine_cells {}
 
 proc add_leaf {name region kind iterms x y} {
     set driver [new_cell leaf_$name $::leaf_buffer $x $y]
@@ -295,28 +316,29 @@ proc add_tap {name region x y} {
     return $net
 }
 
-# Repeaters from a gate to a far slice
-proc add_spine {name gate x y} {
-    lassign [centre $gate] gx gy
-    set net [[$gate findITerm GCLK] getNet]
-    set length [expr {abs($x - $gx) + abs($y - $gy)}]
-    set count [expr {int(ceil($length / $::repeater_distance)) - 1}]
-    for {set index 1} {$index <= $count} {incr index} {
-        set along [expr {$index * $length / ($count + 1)}]
-        if {$along <= abs($x - $gx)} {
-            set point [list [expr {$gx + ($x > $gx ? $along : -$along)}] $gy]
-        } else {
-            set rest [expr {$along - abs($x - $gx)}]
-            set point [list $x [expr {$gy + ($y > $gy ? $rest : -$rest)}]]
-        }
-        set cell [new_cell spine_${name}_$index $::trunk_buffer {*}$point]
-        [$cell findITerm A] connect $net
-        set net [new_net clk_spine_${name}_$index]
-        [$cell findITerm Y] connect $net
-        lappend ::spine_nets [$net getName]
-        lappend ::spine_cells [$cell getName]
+# Copy of a region's clock gate on a tap of its own, sharing the gate's
+# enable and test inputs
+proc add_gate {name region gate x y} {
+    set copy [new_cell [$gate getName]_[incr ::gate_copies] [[$gate getMaster] getName] $x $y]
+    [$copy findITerm CLK] connect [add_tap $name $region $x $y]
+    foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    return $net
+    set net [new_net clk_gate_$name]
+    [$copy findITerm GCLK] connect $net
+    lappend ::gate_cells [$copy getName]
+    return $copy
+}
+set gate_copies 0
+set gate_cells {}
+
+proc add_gated {name region kind gate iterms x y} {
+    set copy [add_gate $name $region $gate $x $y]
+    set net [[$copy findITerm GCLK] getNet]
+    foreach iterm $iterms {
+        attach $iterm $net
+    }
+    lappend ::leaf_groups [list $name $region $kind [$copy getName] [$net getName] [llength $iterms]]
 }
 
 dict for {region gate} $gates {
@@ -329,21 +351,19 @@ dict for {region gate} $gates {
     set home [lindex [dict get $slices ${region}_gated] 0]
     lappend leaf_groups [list ${region}_gated $region gated [$gate getName] [$gclk getName] [llength $home]]
 
+    # Other gated slices, port registers included, on gate copies
     set index 0
     foreach slice [lrange [dict get $slices ${region}_gated] 1 end] {
         incr index
         lassign [centroid $slice] sx sy
-        set driver [add_leaf ${region}_gated_$index $region gated_far $slice $sx $sy]
-        [$driver findITerm A] connect [add_spine ${region}_gated_$index $gate $sx $sy]
+        add_gated ${region}_gated_$index $region gated $gate $slice $sx $sy
     }
-
     if {[dict exists $slices ${region}_port_gated]} {
         set index 0
         foreach slice [dict get $slices ${region}_port_gated] {
             incr index
             lassign [centroid $slice] sx sy
-            set driver [add_leaf ${region}_port_gated_$index $region port_gated $slice $sx $sy]
-            [$driver findITerm A] connect [add_spine ${region}_port_gated_$index $gate $sx $sy]
+            add_gated ${region}_port_gated_$index $region port_gated $gate $slice $sx $sy
         }
     }
 
@@ -518,11 +538,13 @@ proc add_pad {tap_name cell} {
     [$pad findITerm Y] connect $net
     attach $input $net
     dict set ::tap_heads $tap_name [$pad getName]
+    dict lappend ::tap_pads $tap_name $pad
     lappend ::pad_cells [$pad getName]
     return $pad
 }
 
 set pad_cells {}
+set tap_pads [dict create]
 estimate_parasitics -placement
 set before [tap_arrivals]
 
@@ -539,11 +561,12 @@ if {$pad_delay <= 0} {
 }
 note "  %-34s %8.1f ps" "delay of one $coarse pad at SS" $pad_delay
 
+# Whole pads stop short of the target, which the sizes below then reach.
 for {set round 0} {$round < 4} {incr round} {
     set added 0
     dict for {name value} [tap_arrivals] {
         set lag [expr {$target - [dict get $value SS]}]
-        for {set count 0} {$count < round($lag / $pad_delay)} {incr count} {
+        for {set count 0} {$count < floor($lag / $pad_delay)} {incr count} {
             add_pad $name $coarse
             incr added
         }
@@ -561,15 +584,39 @@ proc swap {inst master} {
     }
 }
 
-# Fine: head cell sizes for the least spread
-for {set pass 0} {$pass < 2} {incr pass} {
-    foreach tap $taps {
-        set inst [$block findInst [dict get $tap_heads [lindex $tap 0]]]
+# Fine: sizes of every pad and tap buffer, tap by tap, for the arrival
+# nearest to the latest tap's at both corners
+proc tap_late {tap} {
+    set late [dict create SS 0.0 FF 0.0]
+    foreach pin [tap_pins $tap] {
+        dict for {scene value} [arrivals $pin] {
+            dict set late $scene [expr {max([dict get $late $scene], $value)}]
+        }
+    }
+    return $late
+}
+
+proc tap_error {tap target} {
+    set late [tap_late $tap]
+    return [expr {max(abs([dict get $late SS] - [dict get $target SS]), abs([dict get $late FF] - [dict get $target FF]))}]
+}
+
+set target [dict create]
+foreach scene {SS FF} {
+    dict set target $scene [tcl::mathfunc::max {*}[lmap value [dict values $before] { dict get $value $scene }]]
+}
+proc size_tap {tap target} {
+    lassign $tap name region driver
+    set cells [list [$::block findInst $driver]]
+    if {[dict exists $::tap_pads $name]} {
+        lappend cells {*}[dict get $::tap_pads $name]
+    }
+    foreach inst $cells {
         set best_master [$inst getMaster]
-        set best [worst_spread [tap_arrivals]]
-        foreach cell $pad_buffers {
+        set best [tap_error $tap $target]
+        foreach cell $::pad_buffers {
             swap $inst [[ord::get_db] findMaster $cell]
-            set value [worst_spread [tap_arrivals]]
+            set value [tap_error $tap $target]
             if {$value < $best - 0.05} {
                 set best $value
                 set best_master [$inst getMaster]
@@ -579,19 +626,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
 }
 
+# A tap still well short of the target takes one more pad, of the
+# slowest size.
+foreach tap $taps {
+    for {set extra 0} {$extra < 3} {incr extra} {
+        size_tap $tap $target
+        if {[dict get $target SS] - [dict get [tap_late $tap] SS] < $tap_window_ps / 3.0} break
+        add_pad [lindex $tap 0] [lindex $pad_buffers 0]
+        estimate_parasitics -placement
+    }
+}
+
 # ==========================================================================
 # Rule, legal places and supplies
 # ==========================================================================
 
 create_ndr -name $trunk_ndr_name -spacing $trunk_ndr_spacing -width *1
-set trunk_nets [concat $trunk_nets $spine_nets]
 foreach name $trunk_nets {
     assign_ndr -ndr $trunk_ndr_name -net $name
 }
 
 # The trunk, taps and pads keep their places and cells from here on. The
 # supplies are joined first, since global_connect skips untouchable cells.
-set fixed [concat $trunk_cells $spine_cells $pad_cells [lmap tap $taps { lindex $tap 2 }]]
+set fixed [concat $trunk_cells $pad_cells [lmap tap $taps { lindex $tap 2 }]]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -600,7 +657,7 @@ foreach name $fixed {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
 }
-dict for {region gate} $gates {
+foreach gate [concat [dict values $gates] [lmap name $gate_cells { $block findInst $name }]] {
     $gate setPlacementStatus FIRM
 }
 foreach name $trunk_nets {

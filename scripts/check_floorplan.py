@@ -323,28 +323,54 @@ judge(all(b > a for a, b in zip(chains, chains[1:])),
 # Scan flops and clock gates
 # ==========================================================================
 
+# Net at the head of a buffer chain, so that SE pins behind the scan_en
+# tree count as on scan_en
+def source_of(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return net
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return net
+
+
 first_stage = re.compile(setting("sync_first_stage"))
 scan_enable = block.findNet(setting("scan_enable_port"))
+region_gates = setting("clock_regions").split()[1::3]
 masters = {}
 plain = []
 unlinked = 0
-gates = []
+gates = {}
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     masters[master] = masters.get(master, 0) + 1
     if master.startswith("DFFHQN") and not first_stage.search(inst.getName()):
         plain.append(inst.getName())
     if master.startswith("SDFH") or master.startswith("ICG"):
-        enable = inst.findITerm("SE").getNet()
+        enable = source_of(inst.findITerm("SE").getNet())
         if enable is None or scan_enable is None or enable.getName() != scan_enable.getName():
             unlinked += 1
     if master.startswith("ICG"):
-        gates.append(inst.getName())
+        gates[inst.getName()] = inst
 scan_flops = sum(count for master, count in masters.items() if master.startswith("SDFH"))
 judge(scan_flops > 0, "scan", f"{scan_flops} scan flops")
 judge(not plain, "scan", f"{len(plain)} plain flops outside the synchronizer first stages {plain[:3]}")
 judge(unlinked == 0, "scan", f"{unlinked} scan flops or clock gates with SE off scan_en")
-judge(len(gates) == 4, "scan", f"{len(gates)} regional clock gates {sorted(gates)}")
+
+# One gate a region, and copies that share its enable
+originals = [name for name in gates if re.fullmatch(r"(.+)\.gate", name)]
+judge(sorted(originals) == sorted(f"{gate}.gate" for gate in region_gates), "scan",
+      f"{len(originals)} regional clock gates {sorted(originals)}")
+strays = []
+for name, inst in gates.items():
+    found = re.fullmatch(r"(.+)\.gate(_[0-9]+)?", name)
+    original = gates.get(f"{found.group(1)}.gate") if found else None
+    if original is None or source_of(inst.findITerm("ENA").getNet()).getName() != \
+            source_of(original.findITerm("ENA").getNet()).getName():
+        strays.append(name)
+judge(not strays, "scan", f"{len(gates) - len(originals)} gate copies, {len(strays)} off their region's enable {strays[:3]}")
 
 # ==========================================================================
 # Scan chains

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # Run from the project root: DATABASE names the layout, TRUNK the folder
-# with the trunk stage's lists, PARASITICS is "estimated" (placement) or
+# with the trunk stage's lists, PARASITICS is "estimated" (placement),
+# "global" (the SPEF that SPEF names, written from global routes) or
 # "extracted" (routed), REPORT the table to write.
 
 source flow/common.tcl
@@ -15,8 +16,12 @@ foreach name {DATABASE TRUNK PARASITICS REPORT} {
     }
 }
 set parasitics $::env(PARASITICS)
-if {$parasitics ni {estimated extracted}} {
-    puts "trunk_report: PARASITICS is $parasitics, not estimated or extracted"
+if {$parasitics ni {estimated global extracted}} {
+    puts "trunk_report: PARASITICS is $parasitics, not estimated, global or extracted"
+    exit 2
+}
+if {$parasitics eq "global" && (![info exists ::env(SPEF)] || ![file exists $::env(SPEF)])} {
+    puts "trunk_report: PARASITICS is global, but SPEF names no file"
     exit 2
 }
 
@@ -56,29 +61,22 @@ if {$parasitics eq "estimated"} {
         est::estimate_parasitic_net [get_nets $name]
     }
     set_wire_rc -clock -layer $cts_wire_layer
+} elseif {$parasitics eq "global"} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(SPEF)
+    }
 } else {
     set spef [file rootname $::env(REPORT)].spef
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
-    read_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
 }
 
 # ==========================================================================
 # Clock network
 # ==========================================================================
-
-proc sta_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 set tap_region [dict create]
 foreach line $taps {
@@ -123,32 +121,6 @@ while {[llength $stack]} {
 # ==========================================================================
 # Arrivals
 # ==========================================================================
-
-# Latest rising arrival at a pin by corner, in ps
-proc arrivals {pin} {
-    get_property $pin arrival_max_rise
-    set found [dict create]
-    foreach vertex [sta::Pin_vertices $pin] {
-        if {$vertex eq "NULL"} continue
-        set paths [sta::Vertex_path_iterator $vertex rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            set scene [lindex [sta::Path_tag $path] 1]
-            set value [expr {[sta::Path_arrival $path] * 1e12}]
-            if {![dict exists $found $scene] || $value > [dict get $found $scene]} {
-                dict set found $scene $value
-            }
-        }
-        $paths finish
-    }
-    foreach scene {SS FF} {
-        if {![dict exists $found $scene]} {
-            puts "trunk_report: no $scene arrival at [get_full_name $pin]"
-            exit 2
-        }
-    }
-    return $found
-}
 
 # Sinks by region, with their arrivals
 set values [dict create]

@@ -154,3 +154,20 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# Feed points of the expander top: every second M9 strap of each rail, at
+# a quarter and three quarters of the height, so 57.6 um apart along the
+# strip and 44.1 um across it (integration notes, section 5).
+[power]
+sources.VDD = [
+    ["M9", 21.48, 22.05], ["M9", 79.08, 22.05], ["M9", 136.68, 22.05], ["M9", 194.28, 22.05],
+    ["M9", 251.88, 22.05], ["M9", 309.48, 22.05], ["M9", 367.08, 22.05], ["M9", 424.68, 22.05],
+    ["M9", 21.48, 66.15], ["M9", 79.08, 66.15], ["M9", 136.68, 66.15], ["M9", 194.28, 66.15],
+    ["M9", 251.88, 66.15], ["M9", 309.48, 66.15], ["M9", 367.08, 66.15], ["M9", 424.68, 66.15],
+]
+sources.VSS = [
+    ["M9", 7.08, 22.05], ["M9", 64.68, 22.05], ["M9", 122.28, 22.05], ["M9", 179.88, 22.05],
+    ["M9", 237.48, 22.05], ["M9", 295.08, 22.05], ["M9", 352.68, 22.05], ["M9", 410.28, 22.05],
+    ["M9", 7.08, 66.15], ["M9", 64.68, 66.15], ["M9", 122.28, 66.15], ["M9", 179.88, 66.15],
+    ["M9", 237.48, 66.15], ["M9", 295.08, 66.15], ["M9", 352.68, 66.15], ["M9", 410.28, 66.15],
+]
