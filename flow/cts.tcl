@@ -446,7 +446,10 @@ timing_line "after repair_design"
 repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
+# Hold takes the route stage's margin here already, because there every
+# hold buffer reroutes its nets and the repair of thousands of endpoints
+# did not end.
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $repair_buffer_percent
 timing_line "after hold repair"
 set cells_hold [llength [$block getInsts]]
 
@@ -456,7 +459,7 @@ estimate_clock_parasitics
 timing_line "after detailed placement"
 
 # Legalization moves some hold fixes off their slack, so one more round
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $repair_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_clock_parasitics

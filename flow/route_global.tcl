@@ -201,15 +201,12 @@ timing_line "after repair_design"
 repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 
-# Hold buffers are placed on placement estimates, with tree wires as the
-# tree stage takes them. On global-route parasitics every buffer reroutes
-# its nets, and 5,704 endpoints took over 20 minutes without ending one
-# pass. The margin covers the 15 ps that global routes read worse at FF.
-set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
-repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+# The tree stage has repaired hold to this stage's margin. What global
+# routes read worse is repaired here to the tree stage's margin, since
+# every hold buffer reroutes its nets.
+repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin_ps \
     -max_buffer_percent $repair_buffer_percent
-timing_line "after hold repair, estimates"
+timing_line "after hold repair"
 route_globally -start_incremental
 detailed_placement
 route_globally -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
