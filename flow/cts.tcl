@@ -446,16 +446,8 @@ timing_line "after repair_design"
 repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 set cells_setup [llength [$block getInsts]]
-# Hold takes the route stage's margin here already, because there every
-# hold buffer reroutes its nets and the repair of thousands of endpoints
-# did not end. Checking setup after every buffer took minutes for each
-# hundred endpoints, so setup is repaired once afterwards instead, without
-# taking buffers out.
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
-    -max_buffer_percent $repair_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
 timing_line "after hold repair"
-repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -max_buffer_percent $repair_buffer_percent
-timing_line "after setup repair again"
 set cells_hold [llength [$block getInsts]]
 
 detailed_placement
@@ -464,9 +456,7 @@ estimate_clock_parasitics
 timing_line "after detailed placement"
 
 # Legalization moves some hold fixes off their slack, so one more round
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
-    -max_buffer_percent $repair_buffer_percent
-repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -max_buffer_percent $repair_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_clock_parasitics

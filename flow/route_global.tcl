@@ -201,9 +201,10 @@ timing_line "after repair_design"
 repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 
-# The tree stage has repaired hold to this stage's margin. What global
-# routes read worse is repaired here to the tree stage's margin, since
-# every hold buffer reroutes its nets.
+# Hold is repaired to the tree stage's margin. Every hold buffer reroutes
+# its nets here, and the 25 ps of route_hold_margin gave 5,704 endpoints
+# whose repair did not end; at the tree stage the same margin ran out of
+# buffers (RSZ-0060, about 7,000), so route_hold_margin is not used.
 repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin_ps \
     -max_buffer_percent $repair_buffer_percent
 timing_line "after hold repair"
