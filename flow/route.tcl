@@ -72,9 +72,9 @@ foreach net $trunk {
 # Detailed route
 # ==========================================================================
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set start [clock seconds]
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1 \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 set violations [detailed_route_num_drvs]
 set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
 
