@@ -20,9 +20,14 @@ if {$parasitics ni {estimated global extracted}} {
     puts "trunk_report: PARASITICS is $parasitics, not estimated, global or extracted"
     exit 2
 }
-if {$parasitics eq "global" && (![info exists ::env(SPEF)] || ![file exists $::env(SPEF)])} {
-    puts "trunk_report: PARASITICS is global, but SPEF names no file"
-    exit 2
+# estimate_parasitics -spef_file writes one file a corner, NAME_CORNER.spef
+if {$parasitics eq "global"} {
+    foreach corner {SS FF} {
+        if {![info exists ::env(SPEF)] || ![file exists [file rootname $::env(SPEF)]_$corner.spef]} {
+            puts "trunk_report: PARASITICS is global, but SPEF names no file of corner $corner"
+            exit 2
+        }
+    }
 }
 
 proc read_list {file} {
@@ -63,7 +68,7 @@ if {$parasitics eq "estimated"} {
     set_wire_rc -clock -layer $cts_wire_layer
 } elseif {$parasitics eq "global"} {
     foreach corner {SS FF} {
-        read_spef -corner $corner $::env(SPEF)
+        read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
     }
 } else {
     set spef [file rootname $::env(REPORT)].spef
@@ -213,7 +218,8 @@ proc line {format args} {
     puts $text
 }
 
-set source [expr {$parasitics eq "estimated" ? "placement estimates" : "extracted parasitics ($rcx_rules)"}]
+set source [dict get [dict create estimated "placement estimates" global "global-route parasitics" \
+    extracted "extracted parasitics ($rcx_rules)"] $parasitics]
 line "eng_clk tree of %s" $::env(DATABASE)
 line "Late arrivals from the eng_clk port with its SDC driver, derated, %s" $source
 line ""
