@@ -296,10 +296,9 @@ def model_arcs(library, cell_name):
     cells = [cell for cell in children(library, "cell") if cell["arguments"] == [cell_name]]
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells named {cell_name}")
-    if children(cells[0], "bus"):
-        raise ValueError("bus pins, which this check does not read")
     pins = {}
-    for pin in children(cells[0], "pin"):
+    members = children(cells[0], "pin") + [pin for bus in children(cells[0], "bus") for pin in children(bus, "pin")]
+    for pin in members:
         name = pin["arguments"][0].replace("\\", "")
         arcs = pins.setdefault(name, {"setup": {}, "output": {}})
         for timing in children(pin, "timing"):

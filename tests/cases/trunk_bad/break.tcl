@@ -30,14 +30,18 @@ for {set index 1} {$index <= 3} {incr index} {
     $input connect $net
 }
 
-# The fetch gate bypassed, so that its registers hang on the gate's clock
-set gate [free [$block findInst u_fetch_gate.gate]]
-set clock [[$gate findITerm CLK] getNet]
-foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    free [$iterm getInst]
-    $iterm disconnect
-    $iterm connect $clock
+# Every gate of the fetch and window regions bypassed, copies included, so
+# that their registers hang on the gates' clocks
+foreach gate [$block getInsts] {
+    if {![regexp {^u_(fetch|window)_gate\.gate(_[0-9]+)?$} [$gate getName]]} continue
+    free $gate
+    set clock [[$gate findITerm CLK] getNet]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        free [$iterm getInst]
+        $iterm disconnect
+        $iterm connect $clock
+    }
 }
 
 write_db $::env(BROKEN)
