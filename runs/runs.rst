@@ -40,6 +40,11 @@ Stitched chains              placement       -4.6      -0.005    +17.0      0.09
 First pass                   tree stage      -1.1      -0.003    +3.8       -         -    -             first_pass.rst
 First pass                   detailed route  -112.4    -4.443    -26.9      0         0    9,961.2       first_pass.rst
 Pass 2, ECO repair           ECO, estimated  0.0       0.0       +10.0      -         -    -             first_pass.rst
+Pass 3                       tree stage      +1.4      0.0       +4.9       -         -    -             closure_pass.rst
+Pass 3, hold 25 ps           tree stage      -         -         -          -         -    -             closure_pass.rst
+Pass 3                       global route    +10.2     0.0       +5.0       0         -    -             closure_pass.rst
+Pass 3                       detailed route  -4.1      -0.004    -11.8      0         0    10,175.5      closure_pass.rst
+Pass 3, ECO repair           ECO, estimated  +3.1      0.0       +10.0      -         -    -             closure_pass.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 DRC counts are markers of the platform deck in a window around the
@@ -47,9 +52,9 @@ descriptor store for the store trials. Area is the synthesized cell area
 for the sizing runs, the placed cell area for placement runs, and
 sign-off's cell area for routed runs.
 
-``layout.png`` shows the routed layout of the first pass: routing on M2
-to M7 in solid colours, the SRAMs in grey and the eng_clk trunk in red
-(``make layout-image``, ``flow/layout_image.py``).
+``layout.png`` shows the routed layout of pass 3: routing on M2 to M7 in
+solid colours, the SRAMs in grey and the eng_clk trunk with its tap
+branches in red (``make layout-image``, ``flow/layout_image.py``).
 
 ``place.png`` shows the placement with the upright store: the register
 band and the descriptor store at the west end, the scoreboard pair at the
