@@ -406,11 +406,16 @@ Skew is held to 80 ps by tap balance within 15 ps and regional trees within
 50 ps.
 
 On the extracted layout of the first full pass (``runs/first_pass.rst``)
-the taps are balanced within 8.7 ps at SS, but the insertion is 476.4 ps
-at SS, the skew 123.0 ps at FF and the port registers' spread 117.8 ps,
-all in the staging region, against the budgets above. The tree stage
-balances its leaf groups on placement estimates, which read the latest
-groups' trees short. These are listed misses.
+the insertion was 476.4 ps at SS, the skew 123.0 ps at FF and the port
+registers' spread 117.8 ps, against the budgets above. Most of the
+insertion lay in the gate and spine stages and in tree buffers that
+legalization had moved off the banks (``runs/clock_depth.rst``). With the
+gate copies, the legalized trees and the upper tree levels on M6 and M7,
+the third pass reads an insertion of 382.7 ps at SS, a skew of 60.4 ps at
+SS and 53.9 ps at FF, and port registers 28.2 ps apart on global-route
+parasitics (``runs/closure_pass.rst``). The taps, now 33 along the whole
+strip, arrive from 205 to 231 ps, 66 ps later than the first two rows of
+the budget allow, and the insertion and tap balance stay listed misses.
 
 6.2 Regional gates
 ------------------

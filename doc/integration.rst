@@ -40,11 +40,47 @@ drive ``scan_clk`` onto ``eng_clk``, ``cxl_clk`` and ``fab_clk``; the block
 has no clock multiplexer. ``scan_en`` must be 0 in functional operation.
 
 Every reset must be held low for at least 20 ns with all clocks running,
-and all three together at power-up. The memory fabric must share
-``eng_rst_n`` and discard its requests, credits and returns with it. The
-register port may be accessed from the first ``fab_clk`` cycle after
-``fab_rst_n`` rises. The full rules are in the interface specification,
-section 6.
+and all three together at power-up. Each reset may also be asserted
+alone, with the effects that the interface specification gives. The
+memory fabric must share ``eng_rst_n`` and discard its
+requests, credits and returns with it. The register port may be accessed
+from the first ``fab_clk`` cycle after ``fab_rst_n`` rises. The full rules
+are in the interface specification, section 6.
+
+The top's clock tree must allow for the block's own insertion delay from
+each clock pin to its registers, which the timing models carry as clock
+latency. The latency of the final database of pass 3 is given in the following
+table (``doc/trunk_report.rst``, extracted parasitics).
+
+===========  =======  =======
+Clock        SS (ps)  FF (ps)
+===========  =======  =======
+``eng_clk``  362.7    241.3
+``cxl_clk``  310.6    191.1
+``fab_clk``  291.3    180.1
+===========  =======  =======
+
+These are the latest arrivals at the registers, from pass 3's final
+database, which is not signed off (README).
+
+In shift mode ``cxl_clk`` and ``fab_clk`` carry pads at their roots that
+bring their mean insertion to that of ``eng_clk``, because ``scan_clk``
+drives all three ports from one source and the paths between the domains
+are then timed. Their functional budgets count from their own mean
+arrival, so the pads cost the functional interfaces nothing.
+
+3.1 Scan
+--------
+
+Scan is shifted with ``scan_en`` high, the three resets held high and
+``scan_clk`` on all three clock pins, at a period of 10 ns or more. Every
+regional clock gate is open while ``scan_en`` is high. The 18 chains and
+their lengths are given in the design specification, section 7. Every
+stage inverts, so the data on ``scan_out`` after a chain of even length
+equals the data shifted in. Chains 0 to 15 enter and leave at the north
+edge above their part of the strip, chain 16 beside the commit channel and
+chain 17 at the west end. ``make scan-shift`` shifts every chain of the
+final netlist.
 
 4. Budgets assumed at the boundary
 ==================================
@@ -68,13 +104,30 @@ flop of its chain, so it carries the budget of the interface whose clock the
 chain uses: 360 ps for the 16 ``eng_clk`` chains, 450 ps for the ``cxl_clk``
 chain and 1100 ps for the ``fab_clk`` chain.
 
+Hold inside the block is repaired with a margin, so that flat timing at
+the top, which read a block's hold a few ps worse than the block alone,
+does not fail. The hold slack left at each corner is given in the README.
+The timing models leave out the on-chip variation derates of the
+constraints (5% on cells and nets, 10% on the SRAMs), because
+``write_timing_model`` does not carry them, so the top must apply its own.
+
 5. Power
 ========
+
+The block's grid runs from M1 rails through straps on M5 to M9. Its supply
+pins are the M9 straps, 1.6 um wide at a pitch of 28.8 um, with VDD and
+VSS alternating every 14.4 um (VDD at x = 21.48 um, VSS at x = 7.08 um,
+then every 28.8 um). The top must feed each rail at least at the points
+that the drop analysis assumes: every second strap of the rail, at a
+quarter and at three quarters of the block's height (y = 22.05 and
+66.15 um), so 57.6 um apart along the strip and 44.1 um across it. The
+points are listed under ``[power] sources`` in ``signoff/edgero_pme.toml``.
 
 The SRAM powers used for the drop analysis are 5 mW for the descriptor
 store, 4 mW for each staging bank and 2 mW for each scoreboard SRAM. The
 drop limit is 3% of the supply on each rail, to be shared with the levels
-above. The SRAM Liberty views are typical-only, so every figure that rests
+above, and the block's own drop from those points is given in the
+README. The SRAM Liberty views are typical-only, so every figure that rests
 on them is an estimate.
 
 6. Hand-off views
@@ -108,5 +161,6 @@ driver is not counted twice. The platform has one set of extraction rules,
 so both SPEF files hold the same resistance and capacitance.
 
 The trunk report (``make trunk-report``) gives insertion delay and skew per
-region at both corners; its figures for the final database are in
-``runs/``.
+region at both corners, and ``make trunk-report-doc`` turns it into
+``doc/trunk_report.rst``. ``make check-views`` reads the LEF and both
+timing models back against the final database.
