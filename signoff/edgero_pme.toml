@@ -171,3 +171,12 @@ sources.VSS = [
     ["M9", 7.08, 66.15], ["M9", 64.68, 66.15], ["M9", 122.28, 66.15], ["M9", 179.88, 66.15],
     ["M9", 237.48, 66.15], ["M9", 295.08, 66.15], ["M9", 352.68, 66.15], ["M9", 410.28, 66.15],
 ]
+
+# Hand-off views of pass 3, committed as generated (views/README.rst)
+[[rebuilt]]
+committed = "views/edgero_pme.lef"
+built     = "build/edgero_pme/views/edgero_pme.lef"
+
+[[rebuilt]]
+committed = "views/edgero_pme_*.lib"
+built     = "build/edgero_pme/views/edgero_pme_*.lib"
