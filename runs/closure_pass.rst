@@ -241,9 +241,10 @@ the fix. ``make signoff`` took 34 minutes from fill on.
 
 - The ECO round's finish, and the DRT-1231 remedy, are not shown: its
   detailed route was stopped by the out-of-memory killer.
-- The sign-off was run with the stale pending rows; it was run again
-  with the settled list and ``--record`` (section 6 of the README), on
-  the same database.
+- The sign-off was run with the stale pending rows. Run again on the
+  same database with the settled list and ``--record``, it ended
+  ``SIGNOFF OPEN`` with 23 checks passed and ir, slack, clocks,
+  electrical and goals open (``runs/signoff.csv``).
 - Static IR drop of 23.1% is not traced to its cause.
 - Three attempts at a larger hold margin failed (section 3); the hold and
   setup misses are a few ps on three paths.

@@ -60,13 +60,17 @@ and taken on through 2d36a34 after three stopped stages
 
 The design is not signed off. Pass 3's sign-off (`make signoff` on the
 routed database, with the ECO round's repair left out, section 6 of
-`runs/closure_pass.rst`) ended `SIGNOFF FAIL`: 21 checks passed,
-among them DRC, LVS, equivalence (with the gate copies), crossings,
-routing, grid, macros, bench, gate-level simulation, power, coverage and
-mutants. It failed four checks only because `signoff/pending` still held
-rows that now pass (gatesim, power, shift output hold, port skew), which
-are removed, and `record` because its figures moved from pass 1's. The
-misses that remain are listed in `signoff/pending`, each with its figure:
+`runs/closure_pass.rst`) ended `SIGNOFF FAIL`: 21 checks passed, and it
+failed four checks only because `signoff/pending` still held rows that
+now pass (gatesim, power, shift output hold, port skew), and `record`
+because its figures moved from pass 1's. Run again on the same database
+with the settled pending list and `--record` (at 7a30dfd's pending list,
+in the pass 3 build), it ended `SIGNOFF OPEN`: 23 checks passed, among
+them DRC, LVS, equivalence (with the gate copies), crossings, routing,
+grid, macros, bench, gate-level simulation, power, coverage and mutants,
+and ir, slack, clocks, electrical and goals are open. `runs/signoff.csv`
+holds its figures. The misses are listed in `signoff/pending`, each with
+its figure:
 
 - Setup at SS by 4.1 ps on one path, and hold by 7 to 12 ps at TT and FF
   on one input path (`scan_in[0]` into a scan input) in both modes. The
