@@ -114,14 +114,19 @@ constraints (5% on cells and nets, 10% on the SRAMs), because
 5. Power
 ========
 
-The block's grid runs from M1 rails through straps on M5 to M9. Its supply
-pins are the M9 straps, 1.6 um wide at a pitch of 28.8 um, with VDD and
-VSS alternating every 14.4 um (VDD at x = 21.48 um, VSS at x = 7.08 um,
-then every 28.8 um). The top must feed each rail at least at the points
-that the drop analysis assumes: every second strap of the rail, at a
-quarter and at three quarters of the block's height (y = 22.05 and
-66.15 um), so 57.6 um apart along the strip and 44.1 um across it. The
-points are listed under ``[power] sources`` in ``signoff/edgero_pme.toml``.
+The block's grid runs from M1 rails through straps on M5 (5.4 um pitch),
+M6 (10.8 um) and M7 (10.8 um) to M8 and M9. Its supply pins are the M9
+straps, 1.6 um wide at a pitch of 5.4 um, with VDD and VSS alternating
+every 2.7 um (VSS at x = 7.08 um, VDD at x = 9.78 um, then every 5.4 um).
+M8 carries straps of the same width and pitch across them.
+
+The drop analysis assumes 16 feed points a rail, each a pad of 16 um that
+the top lands on one M9 strap of that rail: two rows at y = 22.05 and
+66.15 um, points 27 um apart along each row, VDD and VSS alternating
+along a row and swapped between the rows, so that each rail is fed every
+54 um along the strip. Each pad is modelled as three points 7 um apart
+along its strap. The points are listed under ``[power] sources`` in
+``signoff/edgero_pme.toml``; the top must feed each rail at least there.
 
 The SRAM powers used for the drop analysis are 5 mW for the descriptor
 store, 4 mW for each staging bank and 2 mW for each scoreboard SRAM. The

@@ -108,6 +108,64 @@ proc require_constrained {} {
 }
 
 # ==========================================================================
+# Stage reports
+# ==========================================================================
+
+# One line of the stage's report, written to the channel in ::report
+proc note {format args} {
+    puts $::report [format $format {*}$args]
+    flush $::report
+}
+
+# Slack table of the repair stages: worst and total negative slack of
+# setup and hold at SS and FF, in ps
+proc timing_header {} {
+    note "  %-30s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" "SS hold tns" \
+        "FF setup" "FF tns" "FF hold" "FF hold tns"
+}
+
+proc timing_line {title} {
+    set line [format "  %-30s" $title]
+    foreach scene {SS FF} {
+        set corner [sta::find_scene $scene]
+        foreach min_max {max min} {
+            append line [format " %9.1f %11.1f" [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
+        }
+    }
+    note "%s" $line
+}
+
+# Trunk nets that the trunk stage listed, each on its non-default rule
+proc trunk_nets {} {
+    set file $::build_dir/$::trunk_nets_file
+    if {![file exists $file]} {
+        utl::error FLW 50 "the trunk net list $file is missing"
+    }
+    set handle [open $file]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 51 "trunk net $name is not in the database"
+        }
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            utl::error FLW 52 "trunk net $name carries no non-default rule"
+        }
+        lappend nets $net
+    }
+    if {![llength $nets]} {
+        utl::error FLW 53 "$file names no net"
+    }
+    return $nets
+}
+
+# ==========================================================================
 # Clock network
 # ==========================================================================
 

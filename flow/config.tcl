@@ -127,14 +127,22 @@ set track_pitch       0.048
 
 set rail_width        0.018
 
-# layer width pitch offset
+# layer width pitch offset. M8 and M9 carry no signal, so their straps
+# stand as close as the wide-metal spacing allows (1.1 um between the
+# rails). Pass 3's grid (M5 10.8, M7 21.6, M8 14.4, M9 28.8 um) dropped
+# 23.1% and 9.6% (runs/ir_grid.rst).
 set straps {
-    M5  0.120  10.800   2.000
+    M5  0.120   5.400   2.000
     M6  0.288  10.800   2.500
-    M7  0.544  21.600   4.000
-    M8  1.600  14.400   3.000
-    M9  1.600  28.800   6.000
+    M7  0.544  10.800   4.000
+    M8  1.600   5.400   3.000
+    M9  1.600   5.400   6.000
 }
+
+# Core straps stop this far from a macro. At the placement halo (2 um) the
+# straps over the banks began one rail above the first row, whose rail
+# then ran 86 um between feeds (161 mV of drop in pass 3).
+set pdn_macro_halo    1.0
 
 set macro_strap_pitch 2.160
 set cut_pitch_m6_m7   {0.078 0.078}
@@ -184,11 +192,13 @@ set trunk_layers      {M6 M7}
 
 set route_end_iter    64
 
-# Repair on global-route parasitics, margins in ps. Hold keeps room for
-# flat timing at the top and for the drop to extraction, which was 30 ps
-# at FF from placement estimates in the first pass.
+# Repair on global-route parasitics: setup margin in ps, slew and
+# capacitance margins in percent of the limits. Pass 3 left slews up to
+# 0.378 ns against 0.32 after extraction on nets that met the limit on
+# global-route parasitics.
 set route_setup_margin 10
-set route_hold_margin  25
+set route_slew_margin  20
+set route_cap_margin   10
 
 # ECO round on the routed database, margins in ps. Hold keeps some slack
 # for the top, where flat timing read a block's hold a few ps worse.

@@ -19,11 +19,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report [open $out_dir/cts.rpt w]
 set start [clock seconds]
 
-proc note {format args} {
-    puts $::report [format $format {*}$args]
-    flush $::report
-}
-
 proc read_list {file} {
     if {![file exists $file]} {
         utl::error FLW 80 "$file is missing"
@@ -419,22 +414,10 @@ note "  %-10s %8.1f" eng_clk $eng_mean
 read_constraints constraints/flow.sdc
 estimate_clock_parasitics
 
-proc timing_line {title} {
-    set line [format "  %-26s" $title]
-    foreach scene {SS FF} {
-        set corner [sta::find_scene $scene]
-        foreach min_max {max min} {
-            append line [format " %9.1f %11.1f" [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
-        }
-    }
-    note "%s" $line
-}
 
 note ""
 note "Timing (ps), placement estimates, clocks propagated"
-note "  %-26s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" "SS hold tns" \
-    "FF setup" "FF tns" "FF hold" "FF hold tns"
+timing_header
 timing_line "after the trees"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out_dir/cts_timing.rpt
 

@@ -35,23 +35,17 @@ foreach corner {SS FF} {
 
 set report [open $out_dir/eco.rpt w]
 proc slacks {title} {
-    puts $::report $title
-    foreach corner {SS FF} {
-        set scene [sta::find_scene $corner]
-        # The slack functions give seconds.
-        puts $::report [format "  %-4s setup wns %8.1f  tns %10.1f  hold wns %8.1f  tns %10.1f ps" $corner \
-            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-            [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
-            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-    }
-    flush $::report
+    timing_line $title
+    note "  %-30s %9d %11d" "slew and capacitance misses" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]
 }
+note "Timing (ps) and electrical misses"
+timing_header
 slacks "Routed, extracted"
 
-# A routed database that meets setup and hold at both corners goes on
-# unchanged, since any change reroutes the whole die once.
-set met 1
+# A routed database that meets setup, hold, slew and capacitance at both
+# corners goes on unchanged, since any change reroutes the whole die once.
+set met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 foreach corner {SS FF} {
     foreach min_max {max min} {
         if {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] < 0} {
@@ -60,7 +54,7 @@ foreach corner {SS FF} {
     }
 }
 if {$met} {
-    puts $report "  setup and hold met at SS and FF: the routed database goes on unchanged"
+    note "  setup, hold, slew and capacitance met at SS and FF: the routed database goes on unchanged"
     close $report
     write_db $out_dir/eco.odb
     exit
@@ -92,10 +86,11 @@ foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_before.spef
 }
 slacks "Global routes read, extracted parasitics"
-puts $report [format "  %-34s %10.1f min" "global route for the repair" [expr {([clock seconds] - $start) / 60.0}]]
+note "  %-30s %9.1f min" "global route for the repair" [expr {([clock seconds] - $start) / 60.0}]
 
 global_route -start_incremental
 
+repair_design
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $eco_buffer_percent
 
@@ -133,8 +128,8 @@ foreach inst $changed {
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
 
-puts $report [format "  %-34s %10d" "changed cells" [llength $changed]]
-puts $report [format "  %-34s %10d" "rerouted nets" [llength $touched]]
+note "  %-30s %9d" "changed cells" [llength $changed]
+note "  %-30s %9d" "rerouted nets" [llength $touched]
 slacks "Repaired, changed nets estimated"
 
 # ==========================================================================
@@ -161,13 +156,13 @@ for {set attempt 1} {1} {incr attempt} {
         utl::error FLW 84 "DRT-1231 names $inst_name, which is not in the database"
     }
     set net [[$inst findITerm $pin_name] getNet]
-    puts $report [format "  %-34s %s/%s, net %s" "no access point, rerouted" [$inst getName] $pin_name [$net getName]]
+    note "  %-30s %s/%s, net %s" "no access point, rerouted" [$inst getName] $pin_name [$net getName]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 set violations [detailed_route_num_drvs]
-puts $report [format "  %-34s %10d" "router violations" $violations]
+note "  %-30s %9d" "router violations" $violations
 close $report
 
 # Router violations and open nets do not stop the flow; sign-off's

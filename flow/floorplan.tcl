@@ -13,9 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $out_dir/floorplan.rpt w]
 
-proc note {format args} {
-    puts $::report [format $format {*}$args]
-}
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]

@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Every macro stands upright, with its supply rails on M4 running
 # east-west, which dense M5 straps cross.
 define_pdn_grid -name macro -voltage_domains CORE -macro \
-    -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -default
+    -orient {R0 R180 MX MY} -halo [lrepeat 4 $pdn_macro_halo] -default
 add_pdn_stripe -grid macro -layer M5 -width 0.120 -pitch $macro_strap_pitch -offset 0.5 \
     -spacing [expr {$macro_strap_pitch / 2 - 0.120}]
 add_pdn_connect -grid macro -layers {M4 M5}

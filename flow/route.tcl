@@ -14,11 +14,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $out_dir/route.rpt w]
 
-proc note {format args} {
-    puts $::report [format $format {*}$args]
-    flush $::report
-}
-
 # Routed wire length in um by routing layer, of some nets
 proc layer_lengths {nets} {
     set lengths [dict create]
@@ -39,28 +34,7 @@ proc layer_lengths {nets} {
 # Trunk nets
 # ==========================================================================
 
-set trunk_file $build_dir/$trunk_nets_file
-if {![file exists $trunk_file]} {
-    utl::error FLW 50 "the trunk net list $trunk_file is missing"
-}
-set handle [open $trunk_file]
-set trunk {}
-foreach name [split [string trim [read $handle]] \n] {
-    set name [string trim $name]
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 51 "trunk net $name is not in the database"
-    }
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        utl::error FLW 52 "trunk net $name carries no non-default rule"
-    }
-    lappend trunk $net
-}
-close $handle
-if {![llength $trunk]} {
-    utl::error FLW 53 "$trunk_file names no net"
-}
+set trunk [trunk_nets]
 
 note "Trunk nets"
 note "  %-32s %-16s %6s" net rule pins

@@ -17,11 +17,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $out_dir/global.rpt w]
 
-proc note {format args} {
-    puts $::report [format $format {*}$args]
-    flush $::report
-}
-
 
 # Global-route guide length in um by layer, of some nets
 proc guide_lengths {nets} {
@@ -39,28 +34,7 @@ proc guide_lengths {nets} {
 # Trunk nets
 # ==========================================================================
 
-set trunk_file $build_dir/$trunk_nets_file
-if {![file exists $trunk_file]} {
-    utl::error FLW 50 "the trunk net list $trunk_file is missing"
-}
-set handle [open $trunk_file]
-set trunk {}
-foreach name [split [string trim [read $handle]] \n] {
-    set name [string trim $name]
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 51 "trunk net $name is not in the database"
-    }
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        utl::error FLW 52 "trunk net $name carries no non-default rule"
-    }
-    lappend trunk $net
-}
-close $handle
-if {![llength $trunk]} {
-    utl::error FLW 53 "$trunk_file names no net"
-}
+set trunk [trunk_nets]
 
 note "Trunk nets"
 note "  %-32s %-16s %6s" net rule pins
@@ -118,17 +92,6 @@ proc route_globally {args} {
     }
 }
 
-proc timing_line {title} {
-    set line [format "  %-30s" $title]
-    foreach scene {SS FF} {
-        set corner [sta::find_scene $scene]
-        foreach min_max {max min} {
-            append line [format " %9.1f %11.1f" [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
-        }
-    }
-    note "%s" $line
-}
 
 # ==========================================================================
 # Global route
@@ -187,11 +150,10 @@ set_dont_use $place_dont_use
 estimate_parasitics -global_routing
 note ""
 note "Timing (ps), global-route parasitics"
-note "  %-30s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" "SS hold tns" \
-    "FF setup" "FF tns" "FF hold" "FF hold tns"
+timing_header
 timing_line "global route"
 
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 route_globally -start_incremental
 detailed_placement
 route_globally -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
@@ -202,9 +164,10 @@ repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $repa
 timing_line "after setup repair"
 
 # Hold is repaired to the tree stage's margin. Every hold buffer reroutes
-# its nets here, and the 25 ps of route_hold_margin gave 5,704 endpoints
-# whose repair did not end; at the tree stage the same margin ran out of
-# buffers (RSZ-0060, about 7,000), so route_hold_margin is not used.
+# its nets here, and a margin of 25 ps gave 5,704 endpoints whose repair
+# did not end; at the tree stage the same margin ran out of buffers
+# (RSZ-0060, about 7,000). The ECO round repairs the rest on extracted
+# parasitics.
 repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin_ps \
     -max_buffer_percent $repair_buffer_percent
 timing_line "after hold repair"

@@ -25,27 +25,13 @@ proc estimate_clock_parasitics {} {
     estimate_parasitics -placement
 }
 
-proc timing_line {title} {
-    set line [format "  %-26s" $title]
-    foreach scene {SS FF} {
-        set corner [sta::find_scene $scene]
-        foreach min_max {max min} {
-            append line [format " %9.1f %11.1f" [expr {1e12 * [sta::worst_slack_scene $corner $min_max]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
-        }
-    }
-    puts $::report $line
-    flush $::report
-}
-
 # ==========================================================================
 # Repair
 # ==========================================================================
 
 estimate_clock_parasitics
-puts $report "Timing in shift (ps), placement estimates, clocks propagated"
-puts $report [format "  %-26s %9s %11s %9s %11s %9s %11s %9s %11s" "" "SS setup" "SS tns" "SS hold" \
-    "SS hold tns" "FF setup" "FF tns" "FF hold" "FF hold tns"]
+note "Timing in shift (ps), placement estimates, clocks propagated"
+timing_header
 timing_line "after the func repair"
 
 set cells_before [llength [$block getInsts]]
@@ -54,7 +40,7 @@ detailed_placement
 check_placement -verbose
 estimate_clock_parasitics
 timing_line "after hold repair"
-puts $report [format "  %-26s %9d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
+note "  %-30s %9d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]
 close $report
 
 # ==========================================================================

@@ -19,11 +19,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set report [open $out_dir/trunk.rpt w]
 
-proc note {format args} {
-    puts $::report [format $format {*}$args]
-    flush $::report
-}
-
 proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
@@ -151,7 +146,7 @@ set members [dict create]
 set unplaced {}
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst in [dict values $gates]} continue
+    if {$inst in [dict values $gates] || $inst in [dict values $enables]} continue
     set region [region_of_name [$inst getName]]
     set kind [expr {[dict exists $port_registers $inst] ? "port_free" : "free"}]
     if {$region eq ""} {
@@ -348,6 +343,13 @@ dict for {region gate} $gates {
     # Region tap, gate and home slices
     set net [add_tap $region $region $x $y]
     attach [$gate findITerm CLK] $net
+    # The enable register on a leaf of its own beside the gate. In a slice
+    # it joined the nearest piece of free registers, which lay up to 92 um
+    # away in pass 3 (80.9 ps of clock slew at TT).
+    set enable [dict get $enables $region]
+    set driver [add_leaf ${region}_enable $region free [list [$enable findITerm CLK]] [expr {$x + 4.0}] $y]
+    [$driver findITerm A] connect $net
+
     set home [lindex [dict get $slices ${region}_gated] 0]
     lappend leaf_groups [list ${region}_gated $region gated [$gate getName] [$gclk getName] [llength $home]]
 

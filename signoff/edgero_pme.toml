@@ -155,21 +155,46 @@ model = ["models/fakeram7_64x256.v"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# Feed points of the expander top: every second M9 strap of each rail, at
-# a quarter and three quarters of the height, so 57.6 um apart along the
-# strip and 44.1 um across it (integration notes, section 5).
+# Feed points of the expander top (integration notes, section 5): a pad
+# of 16 um on one M9 strap every 27 um along two rows at y = 22.05 and
+# 66.15 um, VDD and VSS alternating along a row and swapped between the
+# rows, each pad given as three points 7 um apart along its strap.
 [power]
 sources.VDD = [
-    ["M9", 21.48, 22.05], ["M9", 79.08, 22.05], ["M9", 136.68, 22.05], ["M9", 194.28, 22.05],
-    ["M9", 251.88, 22.05], ["M9", 309.48, 22.05], ["M9", 367.08, 22.05], ["M9", 424.68, 22.05],
-    ["M9", 21.48, 66.15], ["M9", 79.08, 66.15], ["M9", 136.68, 66.15], ["M9", 194.28, 66.15],
-    ["M9", 251.88, 66.15], ["M9", 309.48, 66.15], ["M9", 367.08, 66.15], ["M9", 424.68, 66.15],
+    ["M9", 15.18, 15.05], ["M9", 15.18, 22.05], ["M9", 15.18, 29.05],
+    ["M9", 69.18, 15.05], ["M9", 69.18, 22.05], ["M9", 69.18, 29.05],
+    ["M9", 123.18, 15.05], ["M9", 123.18, 22.05], ["M9", 123.18, 29.05],
+    ["M9", 177.18, 15.05], ["M9", 177.18, 22.05], ["M9", 177.18, 29.05],
+    ["M9", 231.18, 15.05], ["M9", 231.18, 22.05], ["M9", 231.18, 29.05],
+    ["M9", 285.18, 15.05], ["M9", 285.18, 22.05], ["M9", 285.18, 29.05],
+    ["M9", 339.18, 15.05], ["M9", 339.18, 22.05], ["M9", 339.18, 29.05],
+    ["M9", 393.18, 15.05], ["M9", 393.18, 22.05], ["M9", 393.18, 29.05],
+    ["M9", 42.18, 59.15], ["M9", 42.18, 66.15], ["M9", 42.18, 73.15],
+    ["M9", 96.18, 59.15], ["M9", 96.18, 66.15], ["M9", 96.18, 73.15],
+    ["M9", 150.18, 59.15], ["M9", 150.18, 66.15], ["M9", 150.18, 73.15],
+    ["M9", 204.18, 59.15], ["M9", 204.18, 66.15], ["M9", 204.18, 73.15],
+    ["M9", 258.18, 59.15], ["M9", 258.18, 66.15], ["M9", 258.18, 73.15],
+    ["M9", 312.18, 59.15], ["M9", 312.18, 66.15], ["M9", 312.18, 73.15],
+    ["M9", 366.18, 59.15], ["M9", 366.18, 66.15], ["M9", 366.18, 73.15],
+    ["M9", 420.18, 59.15], ["M9", 420.18, 66.15], ["M9", 420.18, 73.15],
 ]
 sources.VSS = [
-    ["M9", 7.08, 22.05], ["M9", 64.68, 22.05], ["M9", 122.28, 22.05], ["M9", 179.88, 22.05],
-    ["M9", 237.48, 22.05], ["M9", 295.08, 22.05], ["M9", 352.68, 22.05], ["M9", 410.28, 22.05],
-    ["M9", 7.08, 66.15], ["M9", 64.68, 66.15], ["M9", 122.28, 66.15], ["M9", 179.88, 66.15],
-    ["M9", 237.48, 66.15], ["M9", 295.08, 66.15], ["M9", 352.68, 66.15], ["M9", 410.28, 66.15],
+    ["M9", 39.48, 15.05], ["M9", 39.48, 22.05], ["M9", 39.48, 29.05],
+    ["M9", 93.48, 15.05], ["M9", 93.48, 22.05], ["M9", 93.48, 29.05],
+    ["M9", 147.48, 15.05], ["M9", 147.48, 22.05], ["M9", 147.48, 29.05],
+    ["M9", 201.48, 15.05], ["M9", 201.48, 22.05], ["M9", 201.48, 29.05],
+    ["M9", 255.48, 15.05], ["M9", 255.48, 22.05], ["M9", 255.48, 29.05],
+    ["M9", 309.48, 15.05], ["M9", 309.48, 22.05], ["M9", 309.48, 29.05],
+    ["M9", 363.48, 15.05], ["M9", 363.48, 22.05], ["M9", 363.48, 29.05],
+    ["M9", 417.48, 15.05], ["M9", 417.48, 22.05], ["M9", 417.48, 29.05],
+    ["M9", 12.48, 59.15], ["M9", 12.48, 66.15], ["M9", 12.48, 73.15],
+    ["M9", 66.48, 59.15], ["M9", 66.48, 66.15], ["M9", 66.48, 73.15],
+    ["M9", 120.48, 59.15], ["M9", 120.48, 66.15], ["M9", 120.48, 73.15],
+    ["M9", 174.48, 59.15], ["M9", 174.48, 66.15], ["M9", 174.48, 73.15],
+    ["M9", 228.48, 59.15], ["M9", 228.48, 66.15], ["M9", 228.48, 73.15],
+    ["M9", 282.48, 59.15], ["M9", 282.48, 66.15], ["M9", 282.48, 73.15],
+    ["M9", 336.48, 59.15], ["M9", 336.48, 66.15], ["M9", 336.48, 73.15],
+    ["M9", 390.48, 59.15], ["M9", 390.48, 66.15], ["M9", 390.48, 73.15],
 ]
 
 # Hand-off views of pass 3, committed as generated (views/README.rst)
