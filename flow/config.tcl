@@ -283,6 +283,13 @@ set cts_wire_layer    M5
 set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer   BUFx12f_ASAP7_75t_SL
 
+# Leaf clusters of at most 10 sinks within 20 um. With the tree builder's
+# own clusters, pass 3's latest sinks hung on leaf nets of 13 sinks and
+# 58.5 fF at 92 ps of slew; on the same placement these settings took the
+# latest group arrival at SS from 355.8 to 346.8 ps on estimates.
+set cts_cluster_size     10
+set cts_cluster_diameter 20
+
 # Clocks that get ordinary trees from their ports, and the pads at their
 # roots that bring them to eng_clk's insertion for shift
 set other_clocks      {cxl_clk fab_clk}

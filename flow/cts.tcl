@@ -86,7 +86,8 @@ set_wire_rc -clock -layer $cts_wire_layer
 set clock_nets [concat [lmap group $groups { lindex $group 4 }] \
     [lmap port $other_clocks { [[$block findBTerm $port] getNet] getName }]]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
 # Sinks and leaf nets below a net
 proc tree_below {net {stop {}}} {

@@ -85,7 +85,7 @@ estimate_parasitics -global_routing
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_before.spef
 }
-slacks "Global routes read, extracted parasitics"
+slacks "Guides read, extracted"
 note "  %-30s %9.1f min" "global route for the repair" [expr {([clock seconds] - $start) / 60.0}]
 
 global_route -start_incremental
@@ -130,7 +130,7 @@ global_connect
 
 note "  %-30s %9d" "changed cells" [llength $changed]
 note "  %-30s %9d" "rerouted nets" [llength $touched]
-slacks "Repaired, changed nets estimated"
+slacks "Repaired, new nets estimated"
 
 # ==========================================================================
 # Detailed route
