@@ -45,6 +45,12 @@ Pass 3, hold 25 ps           tree stage      -         -         -          -   
 Pass 3                       global route    +10.2     0.0       +5.0       0         -    -             closure_pass.rst
 Pass 3                       detailed route  -4.1      -0.004    -11.8      0         0    10,175.5      closure_pass.rst
 Pass 3, ECO repair           ECO, estimated  +3.1      0.0       +10.0      -         -    -             closure_pass.rst
+Pass 3, grid trials          IR diagnostic   -         -         -          -         -    -             ir_grid.rst
+Pass 4                       tree stage      +0.9      0.0       +4.9       -         -    -             release_1_0.rst
+Pass 4                       global route    +10.3     0.0       +5.1       0         -    -             release_1_0.rst
+Pass 4                       detailed route  -8.9      -0.009    -7.3       0         0    -             release_1_0.rst
+Pass 4, ECO repair           ECO, estimated  +0.7      0.0       +10.0      -         -    -             release_1_0.rst
+Release 1.0 (pass 4)         sign-off        +0.5      0.0       -2.5       0         0    10,067.8      release_1_0.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 DRC counts are markers of the platform deck in a window around the
@@ -52,7 +58,7 @@ descriptor store for the store trials. Area is the synthesized cell area
 for the sizing runs, the placed cell area for placement runs, and
 sign-off's cell area for routed runs.
 
-``layout.png`` shows the routed layout of pass 3: routing on M2 to M7 in
+``layout.png`` shows the routed layout of release 1.0 (pass 4): routing on M2 to M7 in
 solid colours, the SRAMs in grey and the eng_clk trunk with its tap
 branches in red (``make layout-image``, ``flow/layout_image.py``).
 
