@@ -139,8 +139,17 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 $(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl constraints/flow.sdc constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
+# Each round is a session of its own; the one that finds every bound met,
+# or follows the last repair round, writes eco.odb (flow/eco.tcl).
 $(BUILD)/route/eco.odb: $(BUILD)/route/eco.sha256
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/route/eco.log | grep -E '^\[ERROR' || true
+	rm -f $@ $(BUILD)/route/eco_round_*.odb $(BUILD)/route/eco.log
+	round=1; while [ ! -f $@ ]; do \
+		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(BUILD)/route/eco.log 2>&1; \
+		if [ ! -f $@ ] && [ ! -f $(BUILD)/route/eco_round_$$round.odb ]; then \
+			grep -E '^\[ERROR|^Error' $(BUILD)/route/eco.log; echo "ECO round $$round stopped"; exit 1; \
+		fi; \
+		round=$$((round + 1)); \
+	done
 	@test $@ -nt $<
 	@cat $(BUILD)/route/eco.rpt
 
