@@ -375,7 +375,8 @@ check-drop-fails:
 
 # Everything from a clean checkout to GDS and the views, then the sign-off
 # command and the project's own checks on the final database. Every check
-# runs before the result is given, and the run's length is recorded.
+# runs before the result is given, each broken case too when its check
+# fails, and the run's length is recorded.
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) views || exit 1; \
@@ -383,8 +384,10 @@ signoff:
 	$(MAKE) trunk-report TREE=$(BUILD)/final/final.odb PARASITICS=extracted || status=1; \
 	$(MAKE) trunk-report-doc || status=1; \
 	$(MAKE) check-trunk-fails || status=1; \
-	$(MAKE) check-views check-views-fails || status=1; \
-	$(MAKE) scan-shift scan-shift-fails SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) check-views-fails || status=1; \
+	$(MAKE) scan-shift SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
+	$(MAKE) scan-shift-fails SHIFT_NETLIST=$(BUILD)/final/final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(BUILD)/final/final.v CHAINS=--chains || status=1; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/final/final.odb || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status" | tee $(BUILD)/signoff_time.txt; \

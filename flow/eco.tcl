@@ -198,10 +198,18 @@ proc repair_round {round spef} {
     # A database after detailed routing holds no global routes, and
     # repair_timing builds the nets that it changes from them (RSZ-0074
     # without). The router runs once more for that; its guides serve only
-    # the nets that the repair touches.
+    # the nets that the repair touches. In later rounds the repair
+    # estimates the nets that it changes from their placement instead:
+    # round 2 on round 1's database stopped in repair_design with RSZ-0074
+    # (the guides of one net reached 2 of its 3 pins), in round 1's
+    # session and in one of its own.
     set start [clock seconds]
     global_route -congestion_iterations $congestion_iterations
-    estimate_parasitics -global_routing
+    if {$round == 1} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
