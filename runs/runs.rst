@@ -51,14 +51,24 @@ Pass 4                       global route    +10.3     0.0       +5.1       0   
 Pass 4                       detailed route  -8.9      -0.009    -7.3       0         0    -             release_1_0.rst
 Pass 4, ECO repair           ECO, estimated  +0.7      0.0       +10.0      -         -    -             release_1_0.rst
 Release 1.0 (pass 4)         sign-off        +0.5      0.0       -2.5       0         0    10,067.8      release_1_0.rst
+Pass 4, ECO round 1          ECO, estimated  +0.7      0.0       +10.0      -         -    -             release_1_1.rst
+Pass 4, ECO round 1          ECO, extracted  +0.5      0.0       -1.8       -         0    -             release_1_1.rst
+Pass 4, ECO round 2          ECO, estimated  +0.5      0.0       +10.0      -         -    -             release_1_1.rst
+Pass 4, ECO round 2          ECO, extracted  +0.7      0.0       +8.7       -         0    -             release_1_1.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
+
+The ECO rows of release 1.1 read the constraints after the extracted
+parasitics, as sign-off does (``runs/release_1_1.rst``, section 2.1); the
+rows of release 1.0 and earlier read them before, and saw up to 7 ps more
+hold at FF on the port paths of eng_clk: with sign-off's reference, pass
+4's routed database reads -14.5 ps of hold at FF, not -7.3.
 
 DRC counts are markers of the platform deck in a window around the
 descriptor store for the store trials. Area is the synthesized cell area
 for the sizing runs, the placed cell area for placement runs, and
 sign-off's cell area for routed runs.
 
-``layout.png`` shows the routed layout of release 1.0 (pass 4): routing on M2 to M7 in
+``layout.png`` shows the routed layout of release 1.1 (pass 4 with its ECO rounds): routing on M2 to M7 in
 solid colours, the SRAMs in grey and the eng_clk trunk with its tap
 branches in red (``make layout-image``, ``flow/layout_image.py``).
 
