@@ -13,65 +13,74 @@ fabric (south).
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of release 1.0 (`runs/release_1_0.rst`):
+The picture is the routed layout of release 1.1 (`runs/release_1_1.rst`):
 wiring on M2 to M7, each layer in a colour of its own, the seven SRAMs in
 grey, and the eng_clk trunk and its tap branches in red. From west to
 east: the register band and the upright descriptor store, the scoreboard
 pair at the north, the window, and the four staging banks along the south
 edge.
 
-## 1. Release 1.0
+## 1. Release 1.1
 
-Release 1.0 is commit 2468d3e. Its database is pass 4, built by
-`make views THREADS=8` in a clean clone at d802ca2 from an empty build
-folder in 227 minutes; 2468d3e adds only that build's views (`views/`),
-its sign-off record (`runs/signoff.csv`), layout picture and pending list, so
-`make signoff` at 2468d3e reran no stage and judged pass 4's database.
-`make signoff` there ended `SIGNOFF OPEN` (27 checks passed; slack, clocks
-and goals open, each on its pending rows), and `signoff run --release`
-beside it ended `SIGNOFF FAIL` on the same three checks, since the release
-bars allow nothing open. Of the project's own checks in `make signoff` (45
-minutes, status 1), the trunk report failed its insertion target and the
-plan's tap and port-register budgets, and the views' read-back one of its
-23 items; scan shift, reset simulation and the floorplan checks passed.
-The design is not signed off: the misses of section 3 stand in
-`signoff/pending`. The run, its figures and its runtime are in
-`runs/release_1_0.rst`.
+Release 1.1 is commit 26c25aa. Its database is pass 4 (release 1.0's,
+built by `make views THREADS=8` in a clean clone at d802ca2) up to
+detailed routing, followed by two ECO rounds of the committed
+`flow/eco.tcl`: the ECO now reads the port references on extracted
+wires as sign-off does, resizes leaf drivers over the clock slew bound,
+and runs each round in a session of its own on the previous round's
+extraction. 26c25aa adds that build's views (`views/`), its sign-off
+record (`runs/signoff.csv`), layout picture and pending list, so
+`make signoff` at 26c25aa, in a clean clone with that build folder,
+reran no stage and judged the ECO's database. `make signoff` there ended
+`SIGNOFF OPEN` (29 checks passed; only the goals open, on the die-area
+row of `signoff/pending`); slack, clocks, record and rebuilt pass. Of the
+project's own checks in `make signoff` (35 minutes, status 1), the trunk
+report failed its insertion target (352.4 ps against 350) and the plan's
+tap and port-register budgets, and the views' read-back one of its 23
+items; scan shift, reset simulation and the floorplan checks passed, and
+every broken case was refused. `signoff run --release` was not run: its
+bars allow nothing open, and the die-area goal is open. The design is
+not signed off: the misses of section 3 stand in `signoff/pending`.
+The run, how its ECO rounds were run, its figures and its runtime are
+in `runs/release_1_1.rst`; release 1.0 is in `runs/release_1_0.rst`.
 
 ## 2. Targets and results
 
 The targets are the specification's, and the locked limits stand in
 `signoff/edgero_pme.limits.toml`. A figure names the run that gave it.
-"Release 1.0" is the flow of `make views THREADS=8` in a clean clone at
-d802ca2 with an empty build folder, signed off by `make signoff` at 2468d3e
-(`runs/release_1_0.rst`); "pass 3" and "pass 1" are the earlier full passes
-(`runs/closure_pass.rst`, `runs/first_pass.rst`).
+"Release 1.1" is pass 4 with the two ECO rounds of `flow/eco.tcl`, signed
+off by `make signoff` at 26c25aa (`runs/release_1_1.rst`). "Release 1.0"
+is the flow of `make views THREADS=8` in a clean clone at d802ca2 with an
+empty build folder, signed off at 2468d3e (`runs/release_1_0.rst`); "pass
+3" and "pass 1" are the earlier full passes (`runs/closure_pass.rst`,
+`runs/first_pass.rst`). Rows whose figure did not change name release 1.1
+all the same, since its sign-off measured them again.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| eng_clk setup at SS (889 ps, OCV, 27 ps uncertainty) | slack >= 0, routed | +0.5 ps; pass 3: -4.1 ps, pass 1: -112.4 ps | release 1.0 sign-off, 2468d3e |
-| Hold in func, SS, TT and FF | slack >= 0, and 5 ps kept for flat timing | +28.4 ps at SS, +10.0 ps at TT, -1.6 ps at FF (1 endpoint, `scan_in[0]` into a scan input); pass 3: -11.8 ps at FF | release 1.0 sign-off |
-| Hold and output hold in shift | slack >= 0 | +28.4 ps at SS, +9.4 ps at TT, -2.5 ps at FF on the same path; output hold met | release 1.0 sign-off |
-| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, release 1.0 sign-off |
-| Tier swaps, chains, hot destinations | reported | 152.9, 135.6, 124.9 cycles a page | bench, release 1.0 sign-off |
-| Commit latency | at most 10,334 ps (6 eng_clk + 5 cxl_clk cycles) | 6,488 ps | bench `test=latency`, release 1.0 sign-off |
-| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 65,141 after synthesis at 24 entries | release 1.0 sign-off |
-| Die area | at most 32,000 um2 | 38,212.8 um2 (5:1, 432.81 x 88.29 um) | release 1.0 sign-off |
-| Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um core) at 45.1% | `make check-floorplan`, release 1.0 |
-| Routing | M1 to M7, power on M8 and M9; no overflow; clean | signal on M2 to M7, 596,541 um; global route overflow 0; router violations 0 after the ECO round; DRC and LVS checks pass | release 1.0 |
-| eng_clk insertion and skew, extracted | 350 ps and 80 ps at SS and FF | 352.5 ps and 59.6 ps at SS, 238.2 ps and 53.4 ps at FF; pass 3: 362.7 ps, pass 1: 476.4 ps | `doc/trunk_report.rst`, release 1.0 |
-| eng_clk taps and port registers | taps within 15 ps, port registers within 20 ps (the plan's budgets); sign-off port skew 44.45 ps | taps 24.4 ps; port registers 24.8 ps at SS, 20.5 ps at FF; sign-off port skew 16.7 ps | trunk report and sign-off, release 1.0 |
-| Gated share of eng_clk flops | at least 85% | 95.2% (10,930 of 11,480) | trunk report, release 1.0 |
-| cxl_clk and fab_clk insertion | reported | cxl_clk 309.5 ps, fab_clk 304.0 ps at SS (190.3 and 187.0 ps at FF), brought to eng_clk's mean for shift | `doc/trunk_report.rst`, release 1.0 |
-| Clock slew | 60 ps at TT | 75.0 ps on 20 pins (two leaf nets with a scoreboard SRAM's clock pins); pass 3: 80.9 ps on 8 | release 1.0 sign-off |
-| Signal slew and capacitance | 0.32 ns | met, worst 0.317 ns; pass 3: 0.378 ns on 73 pins | release 1.0 sign-off |
-| Power | reported | 93.2 mW at TT, estimate on the typical-only SRAM views | release 1.0 sign-off |
-| Static IR drop | 3% per rail | 2.36% on VDD, 2.05% on VSS, fed at 16 pads a rail (integration notes, section 5); pass 3: 23.1% and 9.6% | release 1.0 sign-off |
-| Gate-level simulation | bench passes on the netlists | passes on the synthesized and final netlists | release 1.0 sign-off |
-| Scan | 16 + 1 + 1 chains by location; shift passes | 18 chains, 11,854 scan flops; shift simulation of the final netlist 18 of 18, broken chains refused | `make signoff`, release 1.0 |
-| Reset | no control output unknown after reset | passes on RTL and final netlist (four-state, Icarus) | `make signoff`, release 1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release 1.0 sign-off |
-| Line and branch coverage | 90% | 100% and 100% | release 1.0 sign-off; `make test` |
+| eng_clk setup at SS (889 ps, OCV, 27 ps uncertainty) | slack >= 0, routed | +0.7 ps; release 1.0: +0.5 ps, pass 3: -4.1 ps, pass 1: -112.4 ps | release 1.1 sign-off, 26c25aa |
+| Hold in func, SS, TT and FF | slack >= 0, and 5 ps kept for flat timing | +28.4 ps at SS, +16.6 ps at TT, +8.5 ps at FF (`scan_in[0]` into a scan input); release 1.0: -1.6 ps at FF | release 1.1 sign-off |
+| Hold and output hold in shift | slack >= 0 | +28.4 ps at SS, +16.6 ps at TT, +8.9 ps at FF; output hold met; release 1.0: -2.5 ps at FF | release 1.1 sign-off |
+| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, release 1.1 sign-off |
+| Tier swaps, chains, hot destinations | reported | 152.9, 135.6, 124.9 cycles a page | bench, release 1.1 sign-off |
+| Commit latency | at most 10,334 ps (6 eng_clk + 5 cxl_clk cycles) | 6,488 ps | bench `test=latency`, release 1.1 sign-off |
+| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 65,141 after synthesis at 24 entries | release 1.1 sign-off |
+| Die area | at most 32,000 um2 | 38,212.8 um2 (5:1, 432.81 x 88.29 um) | release 1.1 sign-off |
+| Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um core) at 45.1% | `make check-floorplan`, release 1.1 |
+| Routing | M1 to M7, power on M8 and M9; no overflow; clean | signal on M2 to M7, 596,558 um; global route overflow 0; router violations 0 after each ECO round; DRC and LVS checks pass | release 1.1 |
+| eng_clk insertion and skew, extracted | 350 ps and 80 ps at SS and FF | 352.4 ps and 59.6 ps at SS, 238.2 ps and 53.4 ps at FF; release 1.0: 352.5 ps, pass 3: 362.7 ps, pass 1: 476.4 ps | `doc/trunk_report.rst`, release 1.1 |
+| eng_clk taps and port registers | taps within 15 ps, port registers within 20 ps (the plan's budgets); sign-off port skew 44.45 ps | taps 24.4 ps; port registers 24.7 ps at SS, 20.5 ps at FF; sign-off port skew 17.1 ps | trunk report and sign-off, release 1.1 |
+| Gated share of eng_clk flops | at least 85% | 95.2% (10,930 of 11,480) | trunk report, release 1.1 |
+| cxl_clk and fab_clk insertion | reported | cxl_clk 309.5 ps, fab_clk 304.0 ps at SS (190.3 and 187.0 ps at FF), brought to eng_clk's mean for shift | `doc/trunk_report.rst`, release 1.1 |
+| Clock slew | 60 ps at TT | met, worst 58.8 ps (0 of 11,892 pins over); release 1.0: 75.0 ps on 20 pins, pass 3: 80.9 ps on 8 | release 1.1 sign-off |
+| Signal slew and capacitance | 0.32 ns | met, worst 0.317 ns; pass 3: 0.378 ns on 73 pins | release 1.1 sign-off |
+| Power | reported | 93.3 mW at TT, estimate on the typical-only SRAM views | release 1.1 sign-off |
+| Static IR drop | 3% per rail | 2.36% on VDD, 2.06% on VSS, fed at 16 pads a rail (integration notes, section 5); pass 3: 23.1% and 9.6% | release 1.1 sign-off |
+| Gate-level simulation | bench passes on the netlists | passes on the synthesized and final netlists | release 1.1 sign-off |
+| Scan | 16 + 1 + 1 chains by location; shift passes | 18 chains, 11,854 scan flops; shift simulation of the final netlist 18 of 18, broken chains refused | `make signoff`, release 1.1 |
+| Reset | no control output unknown after reset | passes on RTL and final netlist (four-state, Icarus) | `make signoff`, release 1.1 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release 1.1 sign-off |
+| Line and branch coverage | 90% | 100% and 100% | release 1.1 sign-off; `make test` |
 | Protocol models | no error, covers reached | 1.94 and 4.81 million states, no error | `make model`, 04d1cec |
 
 ## 3. What is closed and what is open
@@ -79,35 +88,39 @@ d802ca2 with an empty build folder, signed off by `make signoff` at 2468d3e
 Closed: the specification (`doc/`), the two Murphi models, the reference
 model, the RTL at full size, the self-checking testbench, mutants and
 coverage in CI, constraints for both modes, the flow from a clean checkout
-to GDS and the hand-off views with an ECO round that finished on its
-first attempt, and, in release 1.0, setup in every mode and corner, the
+to GDS and the hand-off views with ECO rounds whose detailed routes each
+ended clean on their first attempt, and, in release 1.1, setup and hold
+in every mode and corner (with 8.5 ps of hold kept at FF for flat timing), clock slew, the
 static IR drop, signal slew and capacitance, routing, DRC, LVS,
-equivalence, crossings, gate-level simulation and power.
-`doc/trunk_report.rst` and `doc/integration.rst` give the top the clock
-figures, feed points and views of release 1.0.
+equivalence, crossings, gate-level simulation and power: every sign-off
+check but the die-area goal. `doc/trunk_report.rst` and
+`doc/integration.rst` give the top the clock figures, feed points and
+views of release 1.1.
 
 Open, each a row of `signoff/pending` with its figure:
 
-- Hold at FF by 1.6 ps (func) and 2.5 ps (shift) on one input path,
-  `scan_in[0]` into the scan input of `u_complete.st_committed[31]`, and
-  the 5 ps kept for flat timing at the top is not met there. The ECO round
-  repaired it to +10 ps on its estimates; the routed wires gave back
-  11.6 ps.
-- Clock slew of 75.0 ps at TT against 60 on 20 pins: two leaf nets in the
-  completion region carry a scoreboard SRAM's clock pins with ten flops on
-  one buffer. The fix, a leaf of its own for each SRAM clock pin, is not
-  in this release.
-- eng_clk insertion of 352.5 ps at SS against 350, after three attempts
-  (pass 1, pass 3, release 1.0; `runs/release_1_0.rst`, section 6), and
-  the plan's tap balance (24.4 ps against 15) and port-register spread
-  (24.8 ps against 20). Sign-off's port skew passes.
+- eng_clk insertion of 352.4 ps at SS against 350, after three attempts
+  (pass 1, pass 3, release 1.0; `runs/release_1_0.rst`, section 6) and
+  two ECO trials on the descriptor store's clock pin in release 1.1 (a
+  buffer of its own, a stronger driver; both made it later), and the
+  plan's tap balance (24.4 ps against 15) and port-register spread
+  (24.7 ps against 20). Sign-off's port skew passes.
 - The hand-off views' read-back: the SS model's clock-to-output of
   `mem_wr_dat_data[251]` lies 2.1% above the final database's (the
-  limit is 2%); every other of its 23 items passes. Not traced.
+  limit is 2%), and 462 of 740 memory output arcs lie more than 2% from
+  it (-6.1% to +6.0%), most where a port buffer drives a long wire to its
+  pin. The likely cause, that the model times the driver at a lumped load
+  without the wire, is not confirmed. Every other of its 23 items passes.
 - Die area and starting utilization: the descriptor store must stand
   upright, which sets the height of the 5:1 core.
 - The trunk keeps the least width at double spacing, because the kit's
   deck refuses double-width M6 and M7 wires.
+
+Weaknesses: the worst clock slew, 58.8 ps at TT, leaves 1.2 ps to the
+limit; the ECO's clock slew bound (75 ps at SS) stands for about 56 ps at
+TT through a ratio read on two nets. The ECO recipe's loop over rounds
+was not itself run by `make` in release 1.1: its rounds were run by hand
+with the recipe's command (`runs/release_1_1.rst`, section 1).
 
 ## 4. RTL freeze
 
@@ -128,7 +141,7 @@ failing test that calls for it. None has been made since.
 | `flow/` | one Yosys or OpenROAD script per stage, settings in `flow/config.tcl` |
 | `scripts/` | the project's own checks: floorplan and scan targets, trunk report, scan shift and reset simulations, hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
-| `views/` | the LEF and Liberty models of release 1.0, as generated |
+| `views/` | the LEF and Liberty models of release 1.1, as generated |
 | `doc/` | interface, design and unit specifications, design review, integration notes, trunk report |
 | `runs/` | run table, run records, trial scripts, layout pictures |
 
