@@ -162,8 +162,26 @@ Each timing model is written in an OpenROAD session that loads only its own
 corner, because with both corners loaded the fast model takes the slow
 corner's clock-to-output and hides hold misses at the top. The models are
 written with no driving cell on the clock ports, so that the top's own clock
-driver is not counted twice. The platform has one set of extraction rules,
-so both SPEF files hold the same resistance and capacitance.
+driver is not counted twice, and with no external load on the outputs, so
+that an output table's load is the whole load that the top puts on the pin.
+The platform has one set of extraction rules, so both SPEF files hold the
+same resistance and capacitance.
+
+The clock-to-output and transition tables of every output are timed on the
+extracted wires of the final database, at each load of the table, and
+replace the tables of ``write_timing_model``, which times an output's
+driver alone and leaves the wire to the pin out. The read return and write
+data pins lie under the staging banks, so their nets run up to about 60 um
+over the banks: on release 1.1's slow model, written by the timer alone,
+``mem_wr_dat_data[135]`` came out 62.8 ps early at the least load of its
+table, and its transition 84% short at the constraints' 10 fF
+(``runs/release_1_2.rst``). The tables carry no derates, like the rest of
+the model. Each clock-to-output table holds the latest arrival at its
+corner, as ``write_timing_model``'s own tables did where the port's driver
+stands at its pin; the FF model thus gives the fast corner's latest
+arrival, not its earliest, and hold at the top against it is not timed on
+the earliest arrival. The netlist and SPEF among the views serve flat
+timing, which is.
 
 The trunk report (``make trunk-report``) gives insertion delay and skew per
 region at both corners, and ``make trunk-report-doc`` turns it into

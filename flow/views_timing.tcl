@@ -55,13 +55,165 @@ proc ::set_driving_cell {args} {
     }
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+
+# write_timing_model also counts the constraints' external load on an
+# output into that output's arcs (section Output arcs). The outputs' loads
+# are kept out while the constraints are read, and set again for the
+# report after the model.
+set output_loads {}
+rename ::set_load ::sdc_set_load
+proc ::set_load {args} {
+    set objects {}
+    set outputs {}
+    foreach object [lindex $args end] {
+        if {[sta::is_object $object] && [sta::object_type $object] eq "Port" &&
+            [get_property $object direction] eq "output"} {
+            lappend outputs $object
+        } else {
+            lappend objects $object
+        }
+    }
+    if {[llength $objects]} {
+        sdc_set_load {*}[lrange $args 0 end-1] $objects
+    }
+    if {[llength $outputs]} {
+        lappend ::output_loads [concat [lrange $args 0 end-1] [list $outputs]]
+    }
+}
 read_constraints constraints/func.sdc
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
+rename ::set_load {}
+rename ::sdc_set_load ::set_load
 
 # ==========================================================================
 # Timing model
 # ==========================================================================
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+set model $out_dir/${design}_$corner.lib
+set spef $out_dir/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# The report with the constraints' output loads and derates
+foreach arguments $output_loads {
+    set_load {*}$arguments
+}
+read_spef $spef
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/${design}_$corner.rpt
+
+# ==========================================================================
+# Output arcs
+# ==========================================================================
+
+# write_timing_model builds an output's clock-to-output arcs from the
+# arrival at its driver's input and the driver's own tables, and leaves
+# the net from the driver to the pin out. On release 1.1's slow model the
+# two ways of going wrong were measured on the extracted database
+# (runs/release_1_2.rst):
+#  - read with the constraints' 10 fF on the outputs, every arc counted
+#    that load twice: a port whose buffer stands at its pin read at the
+#    table's least load (1.44 fF) what the database gives at 10 fF;
+#  - a port net of 32.9 fF over the banks (mem_wr_dat_data[135]) read
+#    62.8 ps early at 1.44 fF and 107.1 ps early at 23.04 fF, since the
+#    wire's capacitance and resistance are missing.
+# The memory-port pins lie under the banks, as the floorplan plans, so
+# those nets are long by design. Every output arc's four tables (delay and
+# transition, rise and fall) are therefore timed again on the extracted
+# wires at each load of the table, one read of the parasitics a load,
+# since the timer keeps a net's reduced load from its first timing on. A
+# transition is the pin's worst over the clocks that reach it.
+
+# Loads of the output tables, which must be one list for all
+proc output_table_loads {model} {
+    set handle [open $model]
+    set text [read $handle]
+    close $handle
+    set found [lsort -unique [regexp -all -inline {index_1\("[^"]*"\)} $text]]
+    if {[llength $found] != 1} {
+        utl::error FLW 91 "$model has [llength $found] load indices, not one"
+    }
+    regexp {"([^"]*)"} [lindex $found 0] -> values
+    return [string map {, " "} $values]
+}
+set loads [output_table_loads $model]
+
+set clock_of_port [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_of_port [get_full_name $source] $clock
+    }
+}
+
+# write_timing_model leaves the constraints' derates out of its arcs, and
+# so do these.
+unset_timing_derate
+
+# figures: {port related_pin table} -> values at the loads, in ps
+set figures [dict create]
+foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $spef
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        dict for {clock_port clock} $clock_of_port {
+            foreach transition {rise fall} {
+                set path [lindex [find_timing_paths -from $clock -${transition}_to $port -path_delay max] 0]
+                if {$path eq "" || [$path is_unconstrained] ||
+                    [sta::Pin_is_top_level_port [get_property $path startpoint]]} continue
+                dict lappend figures [list $name $clock_port cell_$transition] \
+                    [sta::time_sta_ui [$path data_arrival_time]]
+            }
+        }
+        foreach transition {rise fall} {
+            # The property is in the session's units already
+            dict lappend figures [list $name ${transition}_transition] [get_property $port slew_max_$transition]
+        }
+    }
+}
+
+# The model's output tables take the timed values. Any output arc of the
+# model that was not timed stops the stage.
+proc retime_output_arcs {model loads figures} {
+    set handle [open $model]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set replaced 0
+    set largest {0 ""}
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {$type eq "rising_edge" && [regexp {^(\s*)values\("([^"]*)"\)} $line -> indent old]} {
+            set key [expr {[string match cell_* $table] ? [list $pin $related $table] : [list $pin $table]}]
+            if {![dict exists $figures $key] || [llength [dict get $figures $key]] != [llength $loads]} {
+                utl::error FLW 92 "$model: the $table table of $pin on $related was not timed"
+            }
+            set values [dict get $figures $key]
+            foreach before [split $old ,] after $values {
+                if {abs($after - $before) > [lindex $largest 0]} {
+                    set largest [list [expr {abs($after - $before)}] "$pin $table"]
+                }
+            }
+            set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] ,]\");"
+            incr replaced
+        }
+        lappend out $line
+    }
+    if {!$replaced} {
+        utl::error FLW 93 "$model has no output arc"
+    }
+    set handle [open $model w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+    utl::info FLW 94 "[format {%d output tables timed on the extracted wires, the largest change %.1f ps (%s)} \
+        $replaced {*}$largest]"
+}
+retime_output_arcs $model $loads $figures

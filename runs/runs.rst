@@ -55,6 +55,10 @@ Pass 4, ECO round 1          ECO, estimated  +0.7      0.0       +10.0      -   
 Pass 4, ECO round 1          ECO, extracted  +0.5      0.0       -1.8       -         0    -             release_1_1.rst
 Pass 4, ECO round 2          ECO, estimated  +0.5      0.0       +10.0      -         -    -             release_1_1.rst
 Pass 4, ECO round 2          ECO, extracted  +0.7      0.0       +8.7       -         0    -             release_1_1.rst
+Release 1.1 (pass 4, ECO)    sign-off        +0.7      0.0       +8.5       0         0    10,071        release_1_1.rst
+Pin buffers at the outputs   ECO, estimated  +0.7      0.0       +10.0      -         -    -             release_1_2.rst
+Store clock, as built        final, partly   -5.0      -         +8.0       -         -    -             release_1_2.rst
+Store clock on parent net    final, partly   -22.5     -         +7.6       -         -    -             release_1_2.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted
@@ -62,6 +66,10 @@ parasitics, as sign-off does (``runs/release_1_1.rst``, section 2.1); the
 rows of release 1.0 and earlier read them before, and saw up to 7 ps more
 hold at FF on the port paths of eng_clk: with sign-off's reference, pass
 4's routed database reads -14.5 ps of hold at FF, not -7.3.
+
+The two store clock rows time release 1.1's final database on its
+extracted parasitics, with the store's leaf net and its parent net
+estimated from placement; their TNS was not read.
 
 DRC counts are markers of the platform deck in a window around the
 descriptor store for the store trials. Area is the synthesized cell area

@@ -311,17 +311,20 @@ def model_arcs(library, cell_name):
                     transition = "rise" if table["kind"] == "rise_constraint" else "fall"
                     arcs["setup"][(clock, transition)] = numbers(table["attributes"]["values"])[0]
             elif kind == "rising_edge":
-                for table in children(timing, "cell_rise") + children(timing, "cell_fall"):
-                    variable, axis = templates.get(table["arguments"][0], (None, []))
-                    if variable != "total_output_net_capacitance":
-                        raise ValueError(f"{name}: table indexed by {variable}")
-                    if "index_1" in table["attributes"]:
-                        axis = numbers(table["attributes"]["index_1"])
-                    values = numbers(table["attributes"]["values"])
-                    if len(values) != len(axis):
-                        raise ValueError(f"{name}: {len(values)} values on {len(axis)} loads")
-                    transition = "rise" if table["kind"] == "cell_rise" else "fall"
-                    arcs["output"][(clock, transition)] = (axis, values)
+                # Delay and transition tables, each indexed by the load
+                for group, rise, fall in (("output", "cell_rise", "cell_fall"),
+                                          ("transition", "rise_transition", "fall_transition")):
+                    for table in children(timing, rise) + children(timing, fall):
+                        variable, axis = templates.get(table["arguments"][0], (None, []))
+                        if variable != "total_output_net_capacitance":
+                            raise ValueError(f"{name}: {table['kind']} table indexed by {variable}")
+                        if "index_1" in table["attributes"]:
+                            axis = numbers(table["attributes"]["index_1"])
+                        values = numbers(table["attributes"]["values"])
+                        if len(values) != len(axis):
+                            raise ValueError(f"{name}: {len(values)} {table['kind']} values on {len(axis)} loads")
+                        transition = "rise" if table["kind"] == rise else "fall"
+                        arcs.setdefault(group, {})[(clock, transition)] = (axis, values)
     return pins
 
 
@@ -465,7 +468,7 @@ proc figures {inputs outputs} {
     return $found
 }
 
-foreach port [get_ports $memory_outputs] {
+foreach port [all_outputs] {
     set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
     puts "VIEWCHECK load [get_full_name $port] [expr {$load * 1e15}]"
 }
@@ -478,12 +481,12 @@ dict for {key value} $plain {
     puts "VIEWCHECK figure [join $key] $value $other"
 }
 
-# Every memory output, for the survey
-foreach port [get_ports $memory_outputs] {
+# Every output's clock-to-output and transition at its pin, for the survey
+foreach port [all_outputs] {
     foreach transition {rise fall} {
         set figure [clock_to_output [get_full_name $port] $transition]
         if {[llength $figure]} {
-            puts "VIEWCHECK survey [get_full_name $port] $transition [join $figure]"
+            puts "VIEWCHECK survey [get_full_name $port] $transition [join $figure] [get_property $port slew_max_$transition]"
         }
     }
 }
@@ -589,18 +592,27 @@ for corner, (status, output) in sessions.items():
         judge(ok, f"timing {corner}", f"{figure} {transition} of {port} is {model:.2f} ps in the model, "
               f"{value:.2f} ps in the database")
 
-    # The other memory outputs are only counted.
-    spread = []
-    for port, transition, clock, value in survey:
-        table = pins.get(port, {}).get("output", {}).get((clock, transition))
-        if table:
-            value = float(value)
-            spread.append(((interpolate(*table, loads[port]) - value) / value, port, transition))
-    if spread:
-        outside = [item for item in spread if abs(item[0]) > share]
+    # Every output's clock-to-output arc and transition at the
+    # constraints' load, each within the same bound
+    for kind, title in (("output", "clock-to-output"), ("transition", "transition")):
+        spread = []
+        for port, transition, clock, value, slew in survey:
+            table = pins.get(port, {}).get(kind, {}).get((clock, transition))
+            value = float(value if kind == "output" else slew)
+            if not table:
+                failures.append(f"timing {corner}: the model has no {title} table of {port} {transition} on {clock}")
+                continue
+            difference = interpolate(*table, loads[port]) - value
+            spread.append((difference / value if value else 0.0, abs(difference) <= max(share * abs(value), floor),
+                           port, transition))
+        if not spread:
+            failures.append(f"timing {corner}: no output {title} from the database")
+            continue
+        outside = [item for item in spread if not item[1]]
         low, high = min(spread), max(spread)
-        notes.append(f"timing {corner}: {len(outside)} of {len(spread)} memory output arcs differ by more than "
-                     f"{share:.0%}, from {low[0]:+.1%} ({low[1]} {low[2]}) to {high[0]:+.1%} ({high[1]} {high[2]})")
+        judge(not outside, f"timing {corner}",
+              f"{len(outside)} of {len(spread)} output {title} arcs differ by more than {share:.0%} at the "
+              f"constraints' load, from {low[0]:+.1%} ({low[2]} {low[3]}) to {high[0]:+.1%} ({high[2]} {high[3]})")
 
 if rows:
     print("Model against the database in ps, the database without derates and with them")
