@@ -221,7 +221,76 @@ estimate of the store's leaf net is 34 ps short of the extracted figure
 (318.1 against 352.4 ps), since the routed wire to the pin takes about
 36 ps over 49 um.
 
-6. Sign-off and own figures
-===========================
+6. Verdicts
+===========
 
-To be filled from the release run.
+``signoff run --record`` on this build (23 minutes) ended ``SIGNOFF
+OPEN``, 28 passed, only the goals open, with every figure of
+``runs/signoff.csv`` unchanged from release 1.1: the database is the
+same. ``make signoff THREADS=8`` at the release commit cae9965, in a
+clean clone with this build folder, reran no stage, ran the sign-off and
+the project's own checks, and took 34 minutes (``signoff_time.txt``):
+
+- ``signoff run``: ``SIGNOFF OPEN edgero_pme (not signed off): 29
+  passed; open: goals; not applicable: frozen, antenna, levels,
+  faults``. The one open item is the die-area goal (38,213 um2 against
+  32,000), on its pending row; ``record`` passed its 23 figures and
+  ``rebuilt`` its three views, the new timing models among them.
+- ``signoff run --release`` was not run: the release bars allow nothing
+  open, so the die-area goal fails it.
+
+The sign-off figures are release 1.1's (``runs/release_1_1.rst``,
+section 4): setup +0.7 ps at SS; hold +28.4, +16.6 and +8.5 ps at SS, TT
+and FF in func and +8.9 ps at FF in shift; clock slew 58.8 ps at TT;
+signal slew 0.317 ns; static IR drop 2.36% and 2.06%; 93.3 mW.
+
+``make signoff`` ended with status 1, from the trunk report alone:
+
+- ``make trunk-report``: insertion 352.4 ps (FAIL against 350), skew
+  59.6 ps (PASS), taps 24.4 ps (FAIL against 15), port registers 24.7 ps
+  (FAIL against 20), gated share 95.2% (PASS). The broken tree was
+  refused.
+- ``make check-views``: 27 of 27 items passed; every output's
+  clock-to-output arc within -0.1% to +0.1% at SS and -0.0% to +0.0% at
+  FF, every transition within -1.7% to +0.5% and -1.0% to +0.5%. The
+  broken views were refused.
+- ``make scan-shift``: 11,854 scan flops, 18 of 18 chains passed; the
+  broken chains were refused.
+- ``make reset-sim`` on the final netlist: passes.
+- ``make check-floorplan`` on the final database: 79 passed, 1 open (the
+  starting utilization, 45.1% against 54%), 0 failed.
+
+7. Open items
+=============
+
+Each is a row of ``signoff/pending``:
+
+- eng_clk insertion, 352.4 ps at SS against 350, on the descriptor
+  store's clock pin alone. Attempts: the trunk with spines (pass 1,
+  476.4 ps), gate copies on their own taps with the upper tree levels on
+  M6 and M7 (pass 3, 362.7 ps), bounded leaf clusters (release 1.0,
+  352.5 ps), a buffer of its own for the store's clock pin and a stronger
+  leaf driver (release 1.1 trials, 369.1 and 354.7 ps), and the pin one
+  stage earlier (section 5: 20.9 ps earlier, setup into the store 17.5 ps
+  worse). What limits it is the store's write data, whose setup takes
+  the store clock's lateness. Tap balance (24.4 ps) and port-register
+  spread (24.7 ps) miss the plan's budgets; sign-off's port skew passes.
+- Die area and starting utilization: the descriptor store stands
+  upright (``runs/desc_store_trial.rst``).
+- The trunk keeps the least width at double spacing, since the kit's deck
+  refuses double-width M6 and M7 wires.
+
+Weaknesses:
+
+- The output tables are the timer's figures at their loads, so the
+  read-back checks their writing and interpolation, not the extraction.
+- The FF model's clock-to-output is the fast corner's latest arrival, as
+  ``write_timing_model`` gives, not its earliest; hold at the top against
+  it is not timed on the earliest arrival.
+- The models now carry the pins' transitions, up to 325.7 ps at
+  ``mem_wr_dat_data[135]`` at SS and 10 fF; sign-off's electrical check
+  passed with 0.317 ns worst on its own parasitics, and the two readings
+  were not reconciled.
+- Release 1.1's weaknesses stand: 1.2 ps of clock slew margin at TT, the
+  ECO's clock slew bound from a ratio on two nets, and the ECO recipe's
+  loop over rounds not run by ``make`` itself.

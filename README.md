@@ -20,36 +20,41 @@ east: the register band and the upright descriptor store, the scoreboard
 pair at the north, the window, and the four staging banks along the south
 edge.
 
-## 1. Release 1.1
+## 1. Release 1.2
 
-Release 1.1 is commit 26c25aa. Its database is pass 4 (release 1.0's,
-built by `make views THREADS=8` in a clean clone at d802ca2) up to
-detailed routing, followed by two ECO rounds of the committed
-`flow/eco.tcl`: the ECO now reads the port references on extracted
-wires as sign-off does, resizes leaf drivers over the clock slew bound,
-and runs each round in a session of its own on the previous round's
-extraction. 26c25aa adds that build's views (`views/`), its sign-off
-record (`runs/signoff.csv`), layout picture and pending list, so
-`make signoff` at 26c25aa, in a clean clone with that build folder,
-reran no stage and judged the ECO's database. `make signoff` there ended
-`SIGNOFF OPEN` (29 checks passed; only the goals open, on the die-area
-row of `signoff/pending`); slack, clocks, record and rebuilt pass. Of the
-project's own checks in `make signoff` (35 minutes, status 1), the trunk
-report failed its insertion target (352.4 ps against 350) and the plan's
-tap and port-register budgets, and the views' read-back one of its 23
-items; scan shift, reset simulation and the floorplan checks passed, and
-every broken case was refused. `signoff run --release` was not run: its
-bars allow nothing open, and the die-area goal is open. The design is
-not signed off: the misses of section 3 stand in `signoff/pending`.
-The run, how its ECO rounds were run, its figures and its runtime are
-in `runs/release_1_1.rst`; release 1.0 is in `runs/release_1_0.rst`.
+Release 1.2 is commit cae9965. It keeps release 1.1's database (pass 4,
+built by `make views THREADS=8` in a clean clone at d802ca2, up to
+detailed routing, followed by the two ECO rounds of `flow/eco.tcl`;
+`runs/release_1_1.rst`) and writes the hand-off timing models anew:
+`write_timing_model` counted the constraints' output load twice and left
+each port's net out, so `flow/views_timing.tcl` now reads the constraints
+without output loads and times every output's clock-to-output and
+transition tables again on the extracted wires, at each load of the
+table. `make check-views` now judges every output arc, and passes 27 of
+27 items (`runs/release_1_2.rst`). `make signoff` at cae9965, in a clean
+clone with that build folder, reran no stage and ended `SIGNOFF OPEN`
+(29 checks passed; only the goals open, on the die-area row of
+`signoff/pending`); slack, clocks, record and rebuilt pass. Of the
+project's own checks (34 minutes, status 1), only the trunk report
+failed: its insertion target (352.4 ps against 350) and the plan's tap
+and port-register budgets. The views' read-back, scan shift, reset
+simulation and the floorplan checks passed, and every broken case was
+refused. `signoff run --release` was not run: its bars allow nothing
+open, and the die-area goal is open.
+The design is not signed off: the misses of section 3 stand in
+`signoff/pending`. Release 1.1 and 1.0 are in `runs/release_1_1.rst` and
+`runs/release_1_0.rst`.
 
 ## 2. Targets and results
 
 The targets are the specification's, and the locked limits stand in
 `signoff/edgero_pme.limits.toml`. A figure names the run that gave it.
-"Release 1.1" is pass 4 with the two ECO rounds of `flow/eco.tcl`, signed
-off by `make signoff` at 26c25aa (`runs/release_1_1.rst`). "Release 1.0"
+"Release 1.2" is release 1.1's database with the timing views of
+cae9965, signed off by `make signoff` at cae9965 (`runs/release_1_2.rst`);
+its sign-off figures equal release 1.1's, which are therefore named
+below as release 1.1's. "Release 1.1" is pass 4 with the two ECO rounds
+of `flow/eco.tcl`, signed off by `make signoff` at 26c25aa
+(`runs/release_1_1.rst`). "Release 1.0"
 is the flow of `make views THREADS=8` in a clean clone at d802ca2 with an
 empty build folder, signed off at 2468d3e (`runs/release_1_0.rst`); "pass
 3" and "pass 1" are the earlier full passes (`runs/closure_pass.rst`,
@@ -76,6 +81,7 @@ all the same, since its sign-off measured them again.
 | Signal slew and capacitance | 0.32 ns | met, worst 0.317 ns; pass 3: 0.378 ns on 73 pins | release 1.1 sign-off |
 | Power | reported | 93.3 mW at TT, estimate on the typical-only SRAM views | release 1.1 sign-off |
 | Static IR drop | 3% per rail | 2.36% on VDD, 2.06% on VSS, fed at 16 pads a rail (integration notes, section 5); pass 3: 23.1% and 9.6% | release 1.1 sign-off |
+| Hand-off views | read back within 2% of the final database | every output's clock-to-output and transition within 0.1% and 1.7% (0 of 974 arcs over 2% at SS and FF), 27 of 27 items; release 1.1: 22 of 23, 462 of 740 memory output arcs over 2% | `make check-views`, release 1.2 |
 | Gate-level simulation | bench passes on the netlists | passes on the synthesized and final netlists | release 1.1 sign-off |
 | Scan | 16 + 1 + 1 chains by location; shift passes | 18 chains, 11,854 scan flops; shift simulation of the final netlist 18 of 18, broken chains refused | `make signoff`, release 1.1 |
 | Reset | no control output unknown after reset | passes on RTL and final netlist (four-state, Icarus) | `make signoff`, release 1.1 |
@@ -89,28 +95,27 @@ Closed: the specification (`doc/`), the two Murphi models, the reference
 model, the RTL at full size, the self-checking testbench, mutants and
 coverage in CI, constraints for both modes, the flow from a clean checkout
 to GDS and the hand-off views with ECO rounds whose detailed routes each
-ended clean on their first attempt, and, in release 1.1, setup and hold
+ended clean on their first attempt, timing models whose output arcs are
+timed on the extracted wires (release 1.2), and, in release 1.1, setup and hold
 in every mode and corner (with 8.5 ps of hold kept at FF for flat timing), clock slew, the
 static IR drop, signal slew and capacitance, routing, DRC, LVS,
 equivalence, crossings, gate-level simulation and power: every sign-off
 check but the die-area goal. `doc/trunk_report.rst` and
 `doc/integration.rst` give the top the clock figures, feed points and
-views of release 1.1.
+views of release 1.2 (release 1.1's database).
 
 Open, each a row of `signoff/pending` with its figure:
 
 - eng_clk insertion of 352.4 ps at SS against 350, after three attempts
-  (pass 1, pass 3, release 1.0; `runs/release_1_0.rst`, section 6) and
-  two ECO trials on the descriptor store's clock pin in release 1.1 (a
-  buffer of its own, a stronger driver; both made it later), and the
-  plan's tap balance (24.4 ps against 15) and port-register spread
-  (24.7 ps against 20). Sign-off's port skew passes.
-- The hand-off views' read-back: the SS model's clock-to-output of
-  `mem_wr_dat_data[251]` lies 2.1% above the final database's (the
-  limit is 2%), and 462 of 740 memory output arcs lie more than 2% from
-  it (-6.1% to +6.0%), most where a port buffer drives a long wire to its
-  pin. The likely cause, that the model times the driver at a lumped load
-  without the wire, is not confirmed. Every other of its 23 items passes.
+  (pass 1, pass 3, release 1.0; `runs/release_1_0.rst`, section 6), two
+  ECO trials on the descriptor store's clock pin in release 1.1 (a
+  buffer of its own, a stronger driver; both made it later) and one in
+  release 1.2 (the pin one stage earlier), and the plan's tap balance
+  (24.4 ps against 15) and port-register spread (24.7 ps against 20).
+  The miss is that one pin (every other reads 339.1 ps or less), and its
+  lateness is the setup margin of the store's write data: one stage
+  earlier, the pin came 20.9 ps earlier and that setup 17.5 ps worse
+  (`runs/release_1_2.rst`, section 5). Sign-off's port skew passes.
 - Die area and starting utilization: the descriptor store must stand
   upright, which sets the height of the 5:1 core.
 - The trunk keeps the least width at double spacing, because the kit's
@@ -121,6 +126,13 @@ limit; the ECO's clock slew bound (75 ps at SS) stands for about 56 ps at
 TT through a ratio read on two nets. The ECO recipe's loop over rounds
 was not itself run by `make` in release 1.1: its rounds were run by hand
 with the recipe's command (`runs/release_1_1.rst`, section 1).
+The timing models' output tables are the timer's own figures at their
+loads, so the read-back checks how they were written and interpolated,
+not the extraction under them; the FF model gives the fast corner's
+latest clock-to-output, not its earliest. The models now carry the
+pins' transitions, up to 325.7 ps at `mem_wr_dat_data[135]` at SS and
+10 fF, which was not reconciled with sign-off's electrical check
+(0.317 ns worst, passed).
 
 ## 4. RTL freeze
 
@@ -141,7 +153,7 @@ failing test that calls for it. None has been made since.
 | `flow/` | one Yosys or OpenROAD script per stage, settings in `flow/config.tcl` |
 | `scripts/` | the project's own checks: floorplan and scan targets, trunk report, scan shift and reset simulations, hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
-| `views/` | the LEF and Liberty models of release 1.1, as generated |
+| `views/` | the LEF and Liberty models of release 1.2, as generated |
 | `doc/` | interface, design and unit specifications, design review, integration notes, trunk report |
 | `runs/` | run table, run records, trial scripts, layout pictures |
 
