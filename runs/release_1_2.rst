@@ -43,6 +43,9 @@ Record              ``signoff run --record`` on this build, with the new
                     ``runs/signoff.csv``.
 Release             ``make signoff THREADS=8`` in a clean clone at the
                     release commit with this build folder (section 6).
+ECO by make        ``make views THREADS=8`` in a clean clone at cae9965
+                    with a copy of the build folder whose ECO outputs and
+                    stamp were deleted (2 hours 19 minutes; section 8).
 ==================  =======================================================
 
 2. What the timer's model leaves out
@@ -291,6 +294,32 @@ Weaknesses:
   ``mem_wr_dat_data[135]`` at SS and 10 fF; sign-off's electrical check
   passed with 0.317 ns worst on its own parasitics, and the two readings
   were not reconciled.
-- Release 1.1's weaknesses stand: 1.2 ps of clock slew margin at TT, the
-  ECO's clock slew bound from a ratio on two nets, and the ECO recipe's
-  loop over rounds not run by ``make`` itself.
+- Release 1.1's weaknesses stand: 1.2 ps of clock slew margin at TT and
+  the ECO's clock slew bound from a ratio on two nets. Its third, the ECO
+  recipe's loop not run by ``make`` itself, is closed by section 8.
+
+8. The ECO stage rebuilt by make
+================================
+
+Release 1.1's ECO rounds were run by hand with the recipe's commands,
+round 1 in the first form of the script (``runs/release_1_1.rst``,
+section 1). To show that the committed recipe rebuilds them, release
+1.2's build folder was copied, the ECO stage's outputs and stamp
+(``route/eco.sha256``, ``eco.odb``, ``eco_round_*``, ``eco.rpt``,
+``eco.log``) were deleted, and ``make views THREADS=8`` was run in a
+clean clone at cae9965. ``make`` reran the ECO stage alone, from
+``route/route.odb``, through its loop of rounds:
+
+- round 1 (extraction, repair, detailed route, 0 violations) wrote
+  ``eco_round_1.odb`` identical byte for byte to release 1.1's, and an
+  extraction that differs from release 1.1's only in its date line;
+- round 2 (41 hold buffers, 0 violations) wrote ``eco_round_2.odb``
+  identical byte for byte to release 1.1's;
+- round 3 found every bound met and wrote ``eco.odb``, identical byte for
+  byte to release 1.1's.
+
+``route/eco.rpt`` matched release 1.1's in every figure; only the global
+route's time (1.2 against 1.1 minutes) differed. The final stage and the
+views were not rerun, since the content of their inputs did not change.
+The stage took 2 hours 19 minutes on 8 threads, with a peak resident
+size of 32.7 GiB.

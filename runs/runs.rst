@@ -59,6 +59,7 @@ Release 1.1 (pass 4, ECO)    sign-off        +0.7      0.0       +8.5       0   
 Pin buffers at the outputs   ECO, estimated  +0.7      0.0       +10.0      -         -    -             release_1_2.rst
 Store clock, as built        final, partly   -5.0      -         +8.0       -         -    -             release_1_2.rst
 Store clock on parent net    final, partly   -22.5     -         +7.6       -         -    -             release_1_2.rst
+ECO stage rebuilt by make    ECO, extracted  +0.7      0.0       +8.7       -         0    -             release_1_2.rst
 Release 1.2 (1.1's layout)   sign-off        +0.7      0.0       +8.5       0         0    10,071        release_1_2.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 

@@ -123,9 +123,11 @@ Open, each a row of `signoff/pending` with its figure:
 
 Weaknesses: the worst clock slew, 58.8 ps at TT, leaves 1.2 ps to the
 limit; the ECO's clock slew bound (75 ps at SS) stands for about 56 ps at
-TT through a ratio read on two nets. The ECO recipe's loop over rounds
-was not itself run by `make` in release 1.1: its rounds were run by hand
-with the recipe's command (`runs/release_1_1.rst`, section 1).
+TT through a ratio read on two nets. Release 1.1's ECO rounds were run
+by hand with the recipe's commands; `make` then reran the ECO stage from
+the routed database through its loop of rounds, at cae9965 on 8 threads,
+and wrote an `eco.odb` identical byte for byte to release 1.1's
+(`runs/release_1_2.rst`, section 8).
 The timing models' output tables are the timer's own figures at their
 loads, so the read-back checks how they were written and interpolated,
 not the extraction under them; the FF model gives the fast corner's
