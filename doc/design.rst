@@ -78,6 +78,14 @@ restart waits until the store and the landing buffer are empty and no
 descriptor read is outstanding, then loads the fetch and head indices from
 ``START``.
 
+The store has one port. A read for the candidate takes it before a write
+from the landing buffer. A granted write is registered with its slot and
+written in the next cycle, and no read is granted in that cycle. A
+descriptor can therefore be read two cycles after its write is granted at
+the earliest, and slots are written in ring order because the landing
+lines drain in turn. The write register keeps the choice of landing line
+and half out of the cycle in which the data crosses to the store's pins.
+
 2.3 Window
 ----------
 

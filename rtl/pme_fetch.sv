@@ -314,6 +314,12 @@ module pme_fetch (
     // head, which needs the window to admit, and the window admits no more
     // pages than it has free entries. A landing write therefore waits a
     // bounded time.
+    //
+    // A granted write is registered and reaches the store in the next
+    // cycle, because the landing entry and half select leave too little of
+    // the cycle for the wire to the store. A read waits while that write
+    // stands, so the port is never asked twice and a row is never read in
+    // the cycle of its own write.
     logic [8:0]   write_pointer;
     logic [8:0]   read_pointer;
     logic         read_wanted;
@@ -322,10 +328,13 @@ module pme_fetch (
     logic [1:0]   skid_count;
     logic [2:0]   held_count;
     logic [127:0] read_data;
+    logic         store_write;
+    logic [7:0]   store_write_address;
+    logic [127:0] store_write_data;
 
     assign held_count  = 3'(cand_valid) + 3'(skid_count) + 3'(read_inflight);
     assign read_wanted = read_pointer != write_pointer && held_count < 3'd3;
-    assign read_grant  = read_wanted;
+    assign read_grant  = read_wanted && !store_write;
     assign write_grant = write_wanted && !read_wanted;
 
     always_ff @(posedge gclk) begin
@@ -348,14 +357,28 @@ module pme_fetch (
         end
     end
 
+    // Store write register
+    always_ff @(posedge gclk) begin
+        if (reset) begin
+            store_write <= 1'b0;
+        end else begin
+            store_write <= write_grant;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        store_write_address <= write_pointer[7:0];
+        store_write_data    <= write_data;
+    end
+
     // The macro is held idle while reset is asserted, before its control
     // registers are known.
     pme_sram_desc store (
         .clk        (gclk),
-        .enable     ((write_grant || read_grant) && !reset),
-        .write      (write_grant),
-        .address    (write_grant ? write_pointer[7:0] : read_pointer[7:0]),
-        .write_data (write_data),
+        .enable     ((store_write || read_grant) && !reset),
+        .write      (store_write),
+        .address    (store_write ? store_write_address : read_pointer[7:0]),
+        .write_data (store_write_data),
         .read_data  (read_data)
     );
 

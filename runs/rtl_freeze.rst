@@ -41,3 +41,38 @@ report or a test:
   netlist showed ``cmt_valid`` unknown after reset. A binary counter that
   powers up unknown stays unknown there, although it reaches its end from
   any start value in silicon.
+
+Changes after the freeze
+------------------------
+
+Each change after the freeze is listed below with the report that called
+for it and the bench figures at its commit.
+
+* Descriptor store write register (issue of release 1.3). On release 1.2's
+  extracted final layout, eng_clk insertion at SS was 352.4 ps against
+  350 on the descriptor store's clock pin alone, and that pin could not be
+  moved earlier: the store's write data took its lateness as setup margin
+  (``runs/release_1_2.rst``, section 5). The worst setup path into the
+  store's data pins ran 792 ps from the clock pin of ``u_fetch._6519_``,
+  a landing select register that synthesis left unnamed, in four parts timed by OpenROAD on sign-off's parasitics at
+  SS: clock to output 98 ps, the line and half select and its fanout of
+  66 to the data multiplexers 291 ps, the multiplexers 233 ps, and two
+  buffers with 71 ps of wire to the store's pins 170 ps. The store's write
+  (data, slot and enable) is now registered and written in the next cycle,
+  and a read waits while a registered write stands. Specification section
+  2.2 states the store's write timing.
+
+The bench and coverage at this change (``signoff run --only
+lock,design,bench,coverage``) against the freeze are given below.
+
+======================  ===============  ====================
+Figure                  Freeze           Store write register
+======================  ===============  ====================
+Bench runs              17 of 17         17 of 17
+page_cycles             128              128
+Tier swaps              152.9            146.1
+Chains                  135.6            135.8
+Hot destinations        124.9            133.8
+Commit latency          6,488 ps         6,357 ps
+Coverage items          3 of 3           3 of 3
+======================  ===============  ====================
