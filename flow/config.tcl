@@ -290,6 +290,13 @@ set cts_root_buffer   BUFx12f_ASAP7_75t_SL
 set cts_cluster_size     10
 set cts_cluster_diameter 20
 
+# Every SRAM clock pin gets a buffer of its own, placed at the pin.
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Registers farther than this from their leaf driver move to a nearer leaf
+# of their group.
+set leaf_reach_um     45.0
+
 # Clocks that get ordinary trees from their ports, and the pads at their
 # roots that bring them to eng_clk's insertion for shift
 set other_clocks      {cxl_clk fab_clk}

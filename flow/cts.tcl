@@ -123,7 +123,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SRAM clocks to the nearest leaf of their region's gated trees
+# Tree nets below a net, each with the net that feeds its driver
+proc tree_parents {net stop} {
+    set parents [dict create]
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] in $stop || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set below [[output_of $inst] getNet]
+            dict set parents [$below getName] $net
+            lappend stack $below
+        }
+    }
+    return $parents
+}
+
+# SRAM clocks: a buffer of their own at the pin, fed from the level above
+# the nearest leaf of their region's gated trees. Hung on the nearest leaf
+# itself, the descriptor store's pin lay 49.1 um from its driver and came
+# last of every clock pin, and the score files' 25 fF pins took their
+# leaves to 72 ps of slew at TT (release 1.2).
+set sram_count 0
 foreach entry $rejoin {
     lassign $entry iterm net region
     if {$region eq ""} {
@@ -138,7 +161,9 @@ foreach entry $rejoin {
     set best ""
     foreach group $groups {
         if {[lindex $group 1] ne $region || [lindex $group 2] ni {gated gated_far}} continue
-        foreach leaf [lindex [tree_below [$block findNet [lindex $group 4]] $drivers] 1] {
+        set group_net [$block findNet [lindex $group 4]]
+        set parents [tree_parents $group_net $drivers]
+        foreach leaf [lindex [tree_below $group_net $drivers] 1] {
             set driver [$leaf getFirstOutput]
             if {$driver eq "NULL"} continue
             lassign [centre [$driver getInst]] dx dy
@@ -146,16 +171,69 @@ foreach entry $rejoin {
             if {$best eq "" || $distance < $best} {
                 set best $distance
                 set nearest $leaf
+                set feed [expr {[dict exists $parents [$leaf getName]] ? [dict get $parents [$leaf getName]] : $leaf}]
             }
         }
     }
     if {$best eq ""} {
         utl::error FLW 82 "no leaf net for [[$iterm getInst] getName]"
     }
-    $iterm connect $nearest
-    note "%-44s %-6s on %-36s %6.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] $best
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_[incr sram_count]]
+    set master [$buffer getMaster]
+    set core [$block getCoreArea]
+    set bx [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set by [expr {min(max(round($y * $dbu) - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block clk_sram_clock_$sram_count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    lassign [centre [[$feed getFirstOutput] getInst]] fx fy
+    note "%-44s %-6s %-14s on %-36s %6.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$buffer getName] [$feed getName] [expr {abs($x - $fx) + abs($y - $fy)}]
 }
+
+# Registers far from their leaf driver move to the leaf of their group
+# whose driver lies nearest. The builder's clusters left a port register
+# of the staging unit 77 um from its leaf driver, at 58.8 ps of slew at TT
+# against 60 (release 1.2).
+set moved 0
+foreach group $groups {
+    set leaves {}
+    foreach leaf [lindex [tree_below [$block findNet [lindex $group 4]] $drivers] 1] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lappend leaves $leaf [centre [$driver getInst]]
+    }
+    foreach {leaf at} $leaves {
+        lassign $at dx dy
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+            lassign [centre [$iterm getInst]] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance <= $leaf_reach_um} continue
+            set target $leaf
+            set best $distance
+            foreach {other other_at} $leaves {
+                lassign $other_at ox oy
+                set d [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$d < $best} {
+                    set best $d
+                    set target $other
+                }
+            }
+            if {$target eq $leaf} continue
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+            note "%-44s from %-36s %6.1f um to %-36s %6.1f um" [[$iterm getInst] getName] [$leaf getName] \
+                $distance [$target getName] $best
+        }
+    }
+}
+note "  %-34s %8d" "registers moved to a nearer leaf" $moved
 
 # ==========================================================================
 # Leaf balance
