@@ -35,6 +35,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The cells' 320 ps transition limit is in their Liberty, which binds cell
+# pins only. The same limit is set on the outputs, so that a port at the
+# end of a long wire is repaired and judged with its load.
+set_max_transition 320 [all_outputs]
+
 # ==========================================================================
 # Mode
 # ==========================================================================
