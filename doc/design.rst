@@ -410,8 +410,23 @@ margin                                   20
 total                                   350
 =====================================  ===========
 
-Skew is held to 80 ps by tap balance within 15 ps and regional trees within
-50 ps.
+Skew is held to 80 ps by tap balance and regional trees within 50 ps. A
+sink's arrival is its tap's arrival plus the delay of the tree below the
+tap, so the skew is at most the spread of the taps plus the spread of the
+tree delays. On the extracted layout the taps may therefore spread by
+80 - 50 = 30 ps, of which 5 ps is kept as margin, which gives 25 ps. The
+trunk stage pads the taps to within 15 ps on its estimates, and the
+remaining 10 ps covers the change to extracted wires (release 1.1 read
+24.4 ps on taps that the trunk stage had placed within 15 ps).
+
+Sign-off holds every port register of a clock to within 5% of the period
+(44.45 ps for ``eng_clk``) of the mean arrival of those registers. No
+register lies farther from the mean of a group than the spread of the
+group, so a spread of port register arrivals within 44.45 ps meets the
+rule, whatever their distribution. With 4.45 ps kept as margin, the port
+registers must arrive within 40 ps of each other on the extracted layout.
+Their leaf groups are still padded to one common mean within 20 ps at the
+tree stage.
 
 On the extracted layout of the first full pass (``runs/first_pass.rst``)
 the insertion was 476.4 ps at SS, the skew 123.0 ps at FF and the port

@@ -266,13 +266,17 @@ set cluster_min       16
 set trunk_ndr_name    trunk_double_spacing
 set trunk_ndr_spacing {M6 *2 M7 *2}
 
+# Taps are padded to within this window on the trunk stage's estimates.
 set tap_window_ps     15
-set port_window_ps    20
 
-# Targets of the trunk report, at both corners
-set insertion_max_ps  350
-set skew_max_ps       80
-set gated_share_min   0.85
+# Targets of the trunk report, at both corners. The tap and port register
+# spreads are derived from the skew and port skew targets in the design
+# specification, section 6.1.
+set insertion_max_ps   350
+set skew_max_ps        80
+set tap_spread_max_ps  25
+set port_spread_max_ps 40
+set gated_share_min    0.85
 
 # ==========================================================================
 # Clock tree

@@ -257,8 +257,8 @@ lassign [figures [dict get $values all/FF]] latest_ff skew_ff
 set checks [list \
     insertion [expr {max($latest_ss, $latest_ff)}] $insertion_max_ps "ps at most" \
     skew [expr {max($skew_ss, $skew_ff)}] $skew_max_ps "ps at most" \
-    taps [expr {max($tap_ss, $tap_ff)}] $tap_window_ps "ps apart at most" \
-    "port registers" [expr {max($port_ss, $port_ff)}] $port_window_ps "ps apart at most" \
+    taps [expr {max($tap_ss, $tap_ff)}] $tap_spread_max_ps "ps apart at most" \
+    "port registers" [expr {max($port_ss, $port_ff)}] $port_spread_max_ps "ps apart at most" \
     "gated share" [expr {-100 * $share}] [expr {-100 * $gated_share_min}] "% at least"]
 if {$unregioned} {
     lappend checks "sinks of no tap" $unregioned 0 "at most"
