@@ -25,7 +25,19 @@ if {$round == 1} {
     set spef $out_dir/eco_round_[expr {$round - 1}].spef
 }
 read_db $input
-read_libs_corners
+
+# SS and FF for repair, and TT for the clock slew, which sign-off judges
+# at TT. The same extracted wires serve every corner.
+suppress_message STA 1212
+define_corners SS FF TT
+foreach corner {SS FF TT} {
+    foreach file [cell_libs $corner $place_flavours] {
+        read_liberty -corner $corner $file
+    }
+    foreach file [macro_libs] {
+        read_liberty -corner $corner $file
+    }
+}
 set_rc
 
 set block [ord::get_db_block]
@@ -33,14 +45,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $place_dont_use
 set ::clock_tree_built 1
 
-# Clock slew: sign-off holds every register's clock pin to 60 ps at the
-# typical corner, and this round loads SS and FF only. On release 1.0's
-# leaf nets the slow corner's clock slew was 1.35 times sign-off's typical
-# one (101.1 against 75.0 ps), so 75 ps at SS stands for about 56 at
-# typical. A leaf driver over it is resized up this list until it meets
-# it; SRAM clock pins are left out of the count, as sign-off leaves them
-# out of its clock slew (their limit is their Liberty's).
-set eco_clock_slew    75
+# Clock slew: sign-off holds every register's clock pin to 60 ps at TT,
+# and the tree stage builds for 55. A clock net over 55 ps at TT on the
+# extracted wires has its driver resized up this list until it meets it.
+# A ratio from SS does not serve: on release 1.2's layout a staging port
+# register read 63.1 ps at SS, under the bound of 75 that the ratio of
+# release 1.0's leaf nets (1.35) gave, and 58.8 at TT. SRAM clock pins
+# count too, although sign-off judges them against their Liberty only.
+set eco_clock_slew    55
 set eco_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # A round that leaves a miss on its extracted wires is followed by one
@@ -61,7 +73,7 @@ proc read_extracted {database spef} {
     } message]} {
         utl::error FLW 82 "extraction of $database failed ($message), see $log"
     }
-    foreach corner {SS FF} {
+    foreach corner {SS FF TT} {
         read_spef -corner $corner $spef
     }
 }
@@ -79,7 +91,7 @@ read_constraints constraints/flow.sdc
 # ==========================================================================
 
 # Clock nets whose register and clock-gate clock pins exceed eco_clock_slew
-# at SS, as {net slew_ps}. Buffer and inverter inputs of the tree are not
+# at TT, as {net slew_ps}. Buffer and inverter inputs of the tree are not
 # clock pins: the clock ports' nets reach only the roots' buffers.
 proc clock_slew_misses {} {
     set misses {}
@@ -97,9 +109,17 @@ proc clock_slew {net} {
     set worst 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
-        set slew [get_property [sta_pin $iterm] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        if {![$iterm isInputSignal] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        foreach vertex [sta::Pin_vertices [sta_pin $iterm]] {
+            if {$vertex eq "NULL"} continue
+            foreach transition {rise fall} {
+                set text [sta::Vertex_slew_scenes_string $vertex $transition [list [sta::find_scene TT]] max 0 3]
+                if {![string is double -strict $text]} {
+                    utl::error FLW 89 "no TT slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: '$text'"
+                }
+                set worst [expr {max($worst, $text)}]
+            }
+        }
     }
     return $worst
 }
@@ -181,7 +201,7 @@ proc repair_round {round spef} {
         lassign $miss net before
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-            utl::warn FLW 85 "clock net [$net getName] has [format %.1f $before] ps of slew at SS and no driver that may be resized"
+            utl::warn FLW 85 "clock net [$net getName] has [format %.1f $before] ps of slew at TT and no driver that may be resized"
             continue
         }
         set inst [$driver getInst]
@@ -191,7 +211,7 @@ proc repair_round {round spef} {
             replace_cell [get_cells [$inst getName]] $cell
             if {[clock_slew $net] <= $eco_clock_slew} break
         }
-        note "  %-30s %s %s to %s, %.1f to %.1f ps at SS" "clock driver resized" [$inst getName] $first \
+        note "  %-30s %s %s to %s, %.1f to %.1f ps at TT" "clock driver resized" [$inst getName] $first \
             [[$inst getMaster] getName] $before [clock_slew $net]
     }
 
@@ -210,7 +230,7 @@ proc repair_round {round spef} {
     } else {
         estimate_parasitics -placement
     }
-    foreach corner {SS FF} {
+    foreach corner {SS FF TT} {
         read_spef -corner $corner $spef
     }
     slacks "Round $round, guides read"
