@@ -22,6 +22,7 @@ module edgero_pme_tb;
   real   watchdog_ns = 200000.0;
   int    errors      = 0;
   bit    finished    = 1'b0;
+  bit    start_idle  = 1'b0;
 
   // ========================================================================
   // Ports
@@ -294,6 +295,10 @@ module edgero_pme_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+
+    // Idle-looking start, set up by the probes of the extra bench
+    start_idle = $test$plusargs("start=idle");
+
     if (!$value$plusargs("period_ns=%f", eng_period))
       eng_period = 0.889;
     eng_high = real'($rtoi(eng_period * 500.0 + 0.5)) / 1000.0;

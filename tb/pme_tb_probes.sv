@@ -1,0 +1,179 @@
+// ==========================================================================
+// pme_tb_probes.sv   Checkers and start values bound into the units
+// ==========================================================================
+
+// The sign-off bench may not reach inside the design, so these probes are
+// built only into the extra bench of the sign-off configuration. They reach
+// the bench through the upward names edgero_pme_tb.*. A netlist has none of
+// the bound modules, so gate-level and mutant runs leave the probes out.
+
+// ==========================================================================
+// Register block: status copy handshake
+// ==========================================================================
+module pme_tb_regs_probe (
+  input logic clk,
+  input logic eng_reset,
+  input logic fab_reset_in_eng,
+  input logic status_req_q,
+  input logic status_ack_sync
+);
+
+  // The register block samples the held status while it sees the request,
+  // so a request that falls early lets the status change under that sample.
+  status_request_held: assert property (
+    @(posedge clk) disable iff (eng_reset || fab_reset_in_eng)
+      status_req_q && !status_ack_sync |=> status_req_q)
+    else edgero_pme_tb.fail("status request fell before its acknowledgement");
+
+endmodule
+
+// ==========================================================================
+// Window: empty start
+// ==========================================================================
+module pme_tb_window_probe (
+  input logic window_busy
+);
+
+  initial begin
+    wait (edgero_pme_tb.clocks_set);
+    if (edgero_pme_tb.start_idle) begin
+      pme_window.entry_valid = '0;
+      for (int queue = 0; queue < 16; queue++)
+        pme_window.credit_level[queue] = 4'b1111;
+
+      #0.05;
+      if (window_busy)
+        edgero_pme_tb.fail("idle start: the window reads busy");
+    end
+  end
+
+endmodule
+
+// ==========================================================================
+// Staging: idle start and reset values
+// ==========================================================================
+module pme_tb_stage_probe (
+  input logic         clk,
+  input logic         reset,
+  input logic         stage_busy,
+
+  input logic         return_valid,
+  input logic         dret_valid,
+  input logic [8:0]   outstanding_beats,
+  input logic         credit_return_valid,
+
+  input logic         channel_valid,
+  input logic         bank_in_valid,
+  input logic [2:0]   credit_count [16],
+  input logic [127:0] slot_busy,
+  input logic [127:0] landed_beat0,
+  input logic [127:0] landed_beat1,
+  input logic [7:0]   occupied_slots,
+  input logic         offer_valid,
+  input logic [6:0]   offer_slot,
+  input logic [3:0]   candidate_valid,
+  input logic [1:0]   last_bank,
+  input logic [31:0]  row_above [4],
+  input logic         read_valid,
+  input logic         drain_exhausts,
+  input logic         exhaust_late,
+  input logic         mem_wr_req_valid,
+  input logic         slot_release,
+  input logic         drain_data_valid,
+  input logic         mem_wr_dat_valid
+);
+
+  // Idle start
+  // Every write credit is home, no slot is taken and the window is empty,
+  // so without its reset term the staging gate would stay closed. Every
+  // other staging register with a reset starts off its reset value.
+  initial begin
+    wait (edgero_pme_tb.clocks_set);
+    if (edgero_pme_tb.start_idle) begin
+      for (int queue = 0; queue < 16; queue++)
+        pme_stage.credit_count[queue] = 3'd4;
+      pme_stage.slot_busy      = '0;
+      pme_stage.occupied_slots = '0;
+
+      pme_stage.channel_valid    = 1'b1;
+      pme_stage.bank_in_valid    = 1'b1;
+      pme_stage.landed_beat0     = '1;
+      pme_stage.landed_beat1     = '1;
+      pme_stage.offer_valid      = 1'b1;
+      pme_stage.offer_slot       = 7'h5a;
+      pme_stage.candidate_valid  = 4'b1111;
+      pme_stage.last_bank        = 2'd3;
+      for (int bank = 0; bank < 4; bank++)
+        pme_stage.row_above[bank] = 32'h0000_0001;
+      pme_stage.read_valid       = 1'b1;
+      pme_stage.drain_exhausts   = 1'b1;
+      pme_stage.exhaust_late     = 1'b1;
+      pme_stage.mem_wr_req_valid = 1'b1;
+      pme_stage.slot_release     = 1'b1;
+      pme_stage.drain_data_valid = 1'b1;
+      pme_stage.mem_wr_dat_valid = 1'b1;
+
+      #0.05;
+      if (stage_busy)
+        edgero_pme_tb.fail("idle start: the staging unit reads busy");
+      edgero_pme_tb.note("idle start: write credits at 4, staging registers off their reset values");
+    end
+  end
+
+  // Registers off their reset values
+  function automatic string off_reset();
+    string names;
+    names = "";
+    if (return_valid)        names = {names, " return_valid"};
+    if (dret_valid)          names = {names, " dret_valid"};
+    if (outstanding_beats)   names = {names, " outstanding_beats"};
+    if (credit_return_valid) names = {names, " credit_return_valid"};
+    if (channel_valid)       names = {names, " channel_valid"};
+    if (bank_in_valid)       names = {names, " bank_in_valid"};
+    for (int queue = 0; queue < 16; queue++)
+      if (credit_count[queue] != 3'd4)
+        names = {names, $sformatf(" credit_count[%0d]", queue)};
+    if (slot_busy)           names = {names, " slot_busy"};
+    if (landed_beat0)        names = {names, " landed_beat0"};
+    if (landed_beat1)        names = {names, " landed_beat1"};
+    if (occupied_slots)      names = {names, " occupied_slots"};
+    if (offer_valid)         names = {names, " offer_valid"};
+    if (offer_slot)          names = {names, " offer_slot"};
+    if (candidate_valid)     names = {names, " candidate_valid"};
+    if (last_bank)           names = {names, " last_bank"};
+    for (int bank = 0; bank < 4; bank++)
+      if (row_above[bank] != 32'hffff_fffe)
+        names = {names, $sformatf(" row_above[%0d]", bank)};
+    if (read_valid)          names = {names, " read_valid"};
+    if (drain_exhausts)      names = {names, " drain_exhausts"};
+    if (exhaust_late)        names = {names, " exhaust_late"};
+    if (mem_wr_req_valid)    names = {names, " mem_wr_req_valid"};
+    if (slot_release)        names = {names, " slot_release"};
+    if (drain_data_valid)    names = {names, " drain_data_valid"};
+    if (mem_wr_dat_valid)    names = {names, " mem_wr_dat_valid"};
+    return names;
+  endfunction
+
+  // Reset values at the end of every engine reset
+  // Sampled on the falling edge after the release, so the values are those
+  // of the last edge that saw the reset.
+  logic reset_before = 1'b0;
+
+  always @(negedge clk) begin
+    string names;
+    if (reset_before && !reset) begin
+      names = off_reset();
+      if (names != "")
+        edgero_pme_tb.fail({"staging registers off their reset values after the engine reset:", names});
+    end
+    reset_before = reset;
+  end
+
+endmodule
+
+// ==========================================================================
+// Binds
+// ==========================================================================
+bind pme_regs   pme_tb_regs_probe   u_probe (.*);
+bind pme_window pme_tb_window_probe u_probe (.*);
+bind pme_stage  pme_tb_stage_probe  u_probe (.*);
