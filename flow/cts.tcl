@@ -210,7 +210,8 @@ foreach group $groups {
     foreach {leaf at} $leaves {
         lassign $at dx dy
         foreach iterm [$leaf getITerms] {
-            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
             lassign [centre [$iterm getInst]] x y
             set distance [expr {abs($x - $dx) + abs($y - $dy)}]
             if {$distance <= $leaf_reach_um} continue
