@@ -510,6 +510,42 @@ for chain, flops in enumerate(members[:16]):
 judge(not apart, "chains", f"{16 - len(apart)} of 16 engine chains below their pins" + (f", not {'; '.join(apart[:3])}" if apart else ""))
 
 # ==========================================================================
+# Threshold flavours
+# ==========================================================================
+
+# Counted as flow/place.tcl and flow/cts.tcl count them, by the master's
+# suffix, so taps count and macros do not. Fill and decap cells are placed
+# only by the final stage and are left out too, so that the share on the
+# final database is the one that placement and the tree stage bound.
+fill_masters = set(setting("fill_cells").split())
+flavour_names = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+flavours = dict.fromkeys(flavour_names, 0)
+fill = dict.fromkeys(flavour_names, 0)
+unflavoured = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    found = re.search(r"_ASAP7_75t_(R|L|SL)$", master.getName())
+    if found and master.getName() in fill_masters:
+        fill[found.group(1)] += 1
+    elif found:
+        flavours[found.group(1)] += 1
+    elif not master.isBlock():
+        unflavoured.append(master.getName())
+counted = sum(flavours.values())
+slvt_share_max = number("slvt_share_max")
+notes.append("flavours: fill and decap cells left out, " + ", ".join(f"{flavour_names[key]} {count}"
+                                                                  for key, count in fill.items()))
+judge(not unflavoured, "flavours", f"{len(unflavoured)} cells of no threshold flavour"
+      + (f", such as {unflavoured[0]}" if unflavoured else ""))
+if counted:
+    share = flavours["SL"] / counted
+    judge(share <= slvt_share_max, "flavours",
+          ", ".join(f"{flavour_names[key]} {count} ({count / counted:.1%})" for key, count in flavours.items())
+          + f" of {counted} cells; SLVT share {share:.1%} against at most {slvt_share_max:.0%}")
+else:
+    failures.append("flavours: no cell of a threshold flavour")
+
+# ==========================================================================
 # Routing and supply layers
 # ==========================================================================
 

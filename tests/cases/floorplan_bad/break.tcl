@@ -111,4 +111,29 @@ foreach iterm [concat $heads $tails] {
 [lindex $tails 0] connect [lindex $tail_nets 1]
 [lindex $tails 1] connect [lindex $tail_nets 0]
 
+# Logic cells turned SLVT until they are 40% of the flavoured cells
+set db [ord::get_db]
+set counts [dict create R 0 L 0 SL 0]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavour]} continue
+    dict incr counts $flavour
+    if {$flavour ne "SL" && ![regexp {^(SDFH|DFF|ICG|TAPCELL|DECAP|FILLER)} $base]} {
+        lappend candidates [list $inst $base]
+    }
+}
+set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+set slvt [dict get $counts SL]
+foreach candidate $candidates {
+    if {$slvt >= 0.4 * $total} break
+    lassign $candidate inst base
+    set master [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+        incr slvt
+    }
+}
+if {$slvt < 0.4 * $total} {
+    error "only $slvt of $total cells could be made SLVT"
+}
+
 write_db $::env(BROKEN)
