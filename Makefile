@@ -276,7 +276,8 @@ check-views: $(BUILD)/views/$(DESIGN)_FF.lib
 	python3 scripts/check_views.py $(BUILD)/views $(BUILD)/final/final.odb
 
 # The broken copy of the views from tests/cases/views_bad must be refused,
-# with each of the faults that it was given.
+# with each of the faults that it was given. Its FF model is the copy with
+# the latest arrivals that the FF session writes under latest/.
 VIEWS_BAD   := $(BUILD)/views_bad
 
 check-views-fails: $(BUILD)/views/$(DESIGN)_FF.lib

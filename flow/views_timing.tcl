@@ -120,8 +120,17 @@ report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/${d
 # those nets are long by design. Every output arc's four tables (delay and
 # transition, rise and fall) are therefore timed again on the extracted
 # wires at each load of the table, one read of the parasitics a load,
-# since the timer keeps a net's reduced load from its first timing on. A
-# transition is the pin's worst over the clocks that reach it.
+# since the timer keeps a net's reduced load from its first timing on.
+#
+# The SS model is the setup view and takes the latest arrival and the
+# pin's slowest transition. The FF model is the hold view and takes the
+# earliest arrival and the fastest transition, because a top that times
+# hold against the latest arrival at FF is optimistic by the spread
+# between the two (6.1 to 54.3 ps at 10 fF on release 1.1's database).
+# Its inputs keep write_timing_model's hold constraints, which already
+# count from the latest capture clock and the earliest data path. The
+# latest arrivals at FF go into a copy of the model under latest/, which
+# is not handed off and which make check-views-fails must refuse.
 
 # Loads of the output tables, which must be one list for all
 proc output_table_loads {model} {
@@ -148,32 +157,40 @@ foreach clock [all_clocks] {
 # so do these.
 unset_timing_derate
 
-# figures: {port related_pin table} -> values at the loads, in ps
-set figures [dict create]
+set arrival [dict get {SS max FF min} $corner]
+set timed [expr {$corner eq "FF" ? {min max} : {max}}]
+
+# figures_min, figures_max: {port related_pin table} -> values at the
+# loads, in ps
+set figures_min [dict create]
+set figures_max [dict create]
 foreach load $loads {
     set_load $load [all_outputs]
     read_spef $spef
     foreach port [all_outputs] {
         set name [get_full_name $port]
-        dict for {clock_port clock} $clock_of_port {
-            foreach transition {rise fall} {
-                set path [lindex [find_timing_paths -from $clock -${transition}_to $port -path_delay max] 0]
-                if {$path eq "" || [$path is_unconstrained] ||
-                    [sta::Pin_is_top_level_port [get_property $path startpoint]]} continue
-                dict lappend figures [list $name $clock_port cell_$transition] \
-                    [sta::time_sta_ui [$path data_arrival_time]]
+        foreach delay $timed {
+            dict for {clock_port clock} $clock_of_port {
+                foreach transition {rise fall} {
+                    set path [lindex [find_timing_paths -from $clock -${transition}_to $port -path_delay $delay] 0]
+                    if {$path eq "" || [$path is_unconstrained] ||
+                        [sta::Pin_is_top_level_port [get_property $path startpoint]]} continue
+                    dict lappend figures_$delay [list $name $clock_port cell_$transition] \
+                        [sta::time_sta_ui [$path data_arrival_time]]
+                }
             }
-        }
-        foreach transition {rise fall} {
-            # The property is in the session's units already
-            dict lappend figures [list $name ${transition}_transition] [get_property $port slew_max_$transition]
+            foreach transition {rise fall} {
+                # The property is in the session's units already
+                dict lappend figures_$delay [list $name ${transition}_transition] \
+                    [get_property $port slew_${delay}_$transition]
+            }
         }
     }
 }
 
 # The model's output tables take the timed values. Any output arc of the
 # model that was not timed stops the stage.
-proc retime_output_arcs {model loads figures} {
+proc retime_output_arcs {model target loads figures} {
     set handle [open $model]
     set lines [split [read $handle] \n]
     close $handle
@@ -210,10 +227,15 @@ proc retime_output_arcs {model loads figures} {
     if {!$replaced} {
         utl::error FLW 93 "$model has no output arc"
     }
-    set handle [open $model w]
+    file mkdir [file dirname $target]
+    set handle [open $target w]
     puts -nonewline $handle [join $out \n]
     close $handle
-    utl::info FLW 94 "[format {%d output tables timed on the extracted wires, the largest change %.1f ps (%s)} \
-        $replaced {*}$largest]"
+    utl::info FLW 94 "[format {%s: %d output tables timed on the extracted wires, the largest change %.1f ps (%s)} \
+        [file tail [file dirname $target]]/[file tail $target] $replaced {*}$largest]"
 }
-retime_output_arcs $model $loads $figures
+
+if {$corner eq "FF"} {
+    retime_output_arcs $model $out_dir/latest/[file tail $model] $loads $figures_max
+}
+retime_output_arcs $model $model $loads [set figures_$arrival]

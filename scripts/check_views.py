@@ -287,7 +287,8 @@ def interpolate(axis, values, x):
     return values[index - 1] + (x - x0) / (x1 - x0) * (values[index] - values[index - 1])
 
 
-# Setup of each input and clock-to-output tables of each output, by clock
+# Setup and hold of each input and clock-to-output tables of each output,
+# by clock
 def model_arcs(library, cell_name):
     templates = {}
     for template in children(library, "lu_table_template"):
@@ -300,16 +301,17 @@ def model_arcs(library, cell_name):
     members = children(cells[0], "pin") + [pin for bus in children(cells[0], "bus") for pin in children(bus, "pin")]
     for pin in members:
         name = pin["arguments"][0].replace("\\", "")
-        arcs = pins.setdefault(name, {"setup": {}, "output": {}})
+        arcs = pins.setdefault(name, {"setup": {}, "hold": {}, "output": {}})
         for timing in children(pin, "timing"):
             kind = timing["attributes"].get("timing_type")
             clock = timing["attributes"].get("related_pin")
-            if kind == "setup_rising":
+            if kind in ("setup_rising", "hold_rising"):
+                check = kind.split("_")[0]
                 for table in children(timing, "rise_constraint") + children(timing, "fall_constraint"):
                     if table["arguments"] != ["scalar"]:
-                        raise ValueError(f"{name}: setup table {table['arguments']} is not scalar")
+                        raise ValueError(f"{name}: {check} table {table['arguments']} is not scalar")
                     transition = "rise" if table["kind"] == "rise_constraint" else "fall"
-                    arcs["setup"][(clock, transition)] = numbers(table["attributes"]["values"])[0]
+                    arcs[check][(clock, transition)] = numbers(table["attributes"]["values"])[0]
             elif kind == "rising_edge":
                 # Delay and transition tables, each indexed by the load
                 for group, rise, fall in (("output", "cell_rise", "cell_fall"),
@@ -328,7 +330,11 @@ def model_arcs(library, cell_name):
     return pins
 
 
+# The SS model is the setup view, with the latest clock-to-output, and the
+# FF model the hold view, with the earliest (flow/views_timing.tcl).
 corners = ("SS", "FF")
+arrivals = {"SS": "max", "FF": "min"}
+arrival_names = {"max": "latest", "min": "earliest"}
 models = {}
 for corner in corners:
     path = os.path.join(views_dir, f"{design}_{corner}.lib")
@@ -360,7 +366,8 @@ if macro:
 # one corner a session, with the view's own SPEF and no driver on the clock
 # ports. write_timing_model leaves the SDC's derates out, so the compared
 # figures are taken with the derates unset. The derated ones are printed
-# beside them.
+# beside them. Outputs are read at the latest arrival at SS and at the
+# earliest at FF (ARRIVAL).
 timing_script = r"""
 source flow/common.tcl
 
@@ -403,13 +410,16 @@ puts "VIEWCHECK die [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) /
 # ==========================================================================
 
 # A path end is read before the next search, which frees it.
+set arrival $::env(ARRIVAL)
 set path [lindex [find_timing_paths -from [get_ports $memory_inputs] -path_delay max -sort_by_slack] 0]
 set worst_input [get_full_name [get_property $path startpoint]]
-set path [lindex [find_timing_paths -to [get_ports $memory_outputs] -path_delay max -sort_by_slack] 0]
+set path [lindex [find_timing_paths -from [get_ports $memory_inputs] -path_delay min -sort_by_slack] 0]
+set worst_hold_input [get_full_name [get_property $path startpoint]]
+set path [lindex [find_timing_paths -to [get_ports $memory_outputs] -path_delay $arrival -sort_by_slack] 0]
 set worst_output [get_full_name [get_property $path endpoint]]
-set inputs [lsort -unique [concat $worst_input $::env(MODEL_INPUTS)]]
+set inputs [lsort -unique [concat $worst_input $worst_hold_input $::env(MODEL_INPUTS)]]
 set outputs [lsort -unique [concat $worst_output $::env(MODEL_OUTPUTS)]]
-puts "VIEWCHECK worst $worst_input $worst_output"
+puts "VIEWCHECK worst $worst_input $worst_hold_input $worst_output"
 
 # ==========================================================================
 # Figures
@@ -433,9 +443,29 @@ proc setup {name transition} {
     return $found
 }
 
-# Latest arrival at an output from its clock's edge at the clock port
+# Hold of an input against the clock pin: the capture clock's latency, as
+# the hold check takes it (the latest), plus the check, less the earliest
+# data delay from the port, the worst over endpoints
+proc hold {name transition} {
+    set found {}
+    foreach path [find_timing_paths -${transition}_from [get_ports $name] -path_delay min \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path is_unconstrained] || [$path is_path_delay]} continue
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        set delay [expr {[$path target_clk_delay] + [$path margin] - [$path data_arrival_time]}]
+        set value [expr {[sta::time_sta_ui $delay] + $start}]
+        set clock [get_property [get_property $path endpoint_clock] name]
+        if {![dict exists $found $clock] || $value > [dict get $found $clock]} {
+            dict set found $clock $value
+        }
+    }
+    return $found
+}
+
+# Latest (SS) or earliest (FF) arrival at an output from its clock's edge
+# at the clock port
 proc clock_to_output {name transition} {
-    set path [lindex [find_timing_paths -${transition}_to [get_ports $name] -path_delay max] 0]
+    set path [lindex [find_timing_paths -${transition}_to [get_ports $name] -path_delay $::arrival] 0]
     if {$path eq "" || [sta::Pin_is_top_level_port [get_property $path startpoint]]} {
         return {}
     }
@@ -445,13 +475,15 @@ proc clock_to_output {name transition} {
 proc figures {inputs outputs} {
     set found {}
     foreach name $inputs {
-        foreach transition {rise fall} {
-            set figure [setup $name $transition]
-            if {![dict size $figure]} {
-                puts "VIEWCHECK missing $name setup $transition"
-            }
-            dict for {clock value} $figure {
-                dict set found [list $name setup $transition $clock] $value
+        foreach check {setup hold} {
+            foreach transition {rise fall} {
+                set figure [$check $name $transition]
+                if {![dict size $figure]} {
+                    puts "VIEWCHECK missing $name $check $transition"
+                }
+                dict for {clock value} $figure {
+                    dict set found [list $name $check $transition $clock] $value
+                }
             }
         }
     }
@@ -481,12 +513,20 @@ dict for {key value} $plain {
     puts "VIEWCHECK figure [join $key] $value $other"
 }
 
-# Every output's clock-to-output and transition at its pin, for the survey
+# Every output's clock-to-output and transition at its pin, and every
+# input's hold, for the survey
 foreach port [all_outputs] {
     foreach transition {rise fall} {
         set figure [clock_to_output [get_full_name $port] $transition]
         if {[llength $figure]} {
-            puts "VIEWCHECK survey [get_full_name $port] $transition [join $figure] [get_property $port slew_max_$transition]"
+            puts "VIEWCHECK survey [get_full_name $port] $transition [join $figure] [get_property $port slew_${arrival}_$transition]"
+        }
+    }
+}
+foreach port [all_inputs] {
+    foreach transition {rise fall} {
+        dict for {clock value} [hold [get_full_name $port] $transition] {
+            puts "VIEWCHECK hold [get_full_name $port] $transition $clock $value"
         }
     }
 }
@@ -494,14 +534,19 @@ puts "VIEWCHECK done"
 """
 
 
-# Model's largest setup and clock-to-output among the memory ports, so that
-# an arc that grew in the model is compared as well
-def model_worst(pins):
-    inputs = [(max(arcs["setup"].values()), name) for name, arcs in pins.items()
-              if arcs["setup"] and is_memory(name, memory_inputs)]
-    outputs = [(max(values[0] for _, values in arcs["output"].values()), name) for name, arcs in pins.items()
+# Model's largest setup and hold among the memory inputs, and its largest
+# (SS) or least (FF) clock-to-output among the memory outputs, so that an
+# arc that moved the wrong way in the model is compared as well
+def model_worst(pins, arrival):
+    names = []
+    for check in ("setup", "hold"):
+        inputs = [(max(arcs[check].values()), name) for name, arcs in pins.items()
+                  if arcs[check] and is_memory(name, memory_inputs)]
+        names += [max(inputs)[1]] if inputs else []
+    pick = max if arrival == "max" else min
+    outputs = [(pick(values[0] for _, values in arcs["output"].values()), name) for name, arcs in pins.items()
                if arcs["output"] and is_memory(name, memory_outputs)]
-    return max(inputs)[1] if inputs else "", max(outputs)[1] if outputs else ""
+    return " ".join(names), pick(outputs)[1] if outputs else ""
 
 
 threads = max(1, int(os.environ.get("THREADS", "4")) // 2)
@@ -511,9 +556,10 @@ with tempfile.TemporaryDirectory() as scratch:
     with open(script_path, "w") as handle:
         handle.write(timing_script)
     for corner in models:
-        model_input, model_output = model_worst(models[corner])
+        model_inputs, model_output = model_worst(models[corner], arrivals[corner])
         environment = dict(os.environ, VIEW_CORNER=corner, DATABASE=database_path, VIEWS=views_dir,
-                           THREADS=str(threads), MODEL_INPUTS=model_input, MODEL_OUTPUTS=model_output)
+                           THREADS=str(threads), ARRIVAL=arrivals[corner], MODEL_INPUTS=model_inputs,
+                           MODEL_OUTPUTS=model_output)
         log = open(os.path.join(views_dir, f"check_views_{corner}.log"), "w+")
         try:
             process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit", script_path],
@@ -536,8 +582,8 @@ with tempfile.TemporaryDirectory() as scratch:
 # Comparison
 # ==========================================================================
 
-# Within 2% of the database's figure, or 0.1 ps, because 2% of a setup
-# close to zero would be a bound of hundredths of a ps.
+# Within 2% of the database's figure, or 0.1 ps, because 2% of a setup or
+# hold close to zero would be a bound of hundredths of a ps.
 share = 0.02
 floor = 0.1
 rows = []
@@ -551,6 +597,8 @@ for corner, (status, output) in sessions.items():
     loads = {}
     figures = []
     survey = []
+    hold_survey = []
+    arrival = arrival_names[arrivals[corner]]
     for fields in lines:
         if fields[0] == "unit" and abs(float(fields[1]) - 1.0) > 1e-6:
             failures.append(f"timing {corner}: the session counts time in units of {fields[1]} ps")
@@ -560,8 +608,8 @@ for corner, (status, output) in sessions.items():
                   f"{corner} database die {die[0]:.3f} x {die[1]:.3f} um, "
                   f"abstract {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um")
         elif fields[0] == "worst":
-            notes.append(f"timing {corner}: worst memory input {fields[1]}, "
-                         f"worst memory output {fields[2]} in the database")
+            notes.append(f"timing {corner}: worst memory input {fields[1]} for setup and {fields[2]} for hold, "
+                         f"worst memory output {fields[3]} at its {arrival} arrival in the database")
         elif fields[0] == "missing":
             failures.append(f"timing {corner}: the database gives no {fields[2]} {fields[3]} of {fields[1]}")
         elif fields[0] == "load":
@@ -570,19 +618,21 @@ for corner, (status, output) in sessions.items():
             figures.append(fields[1:])
         elif fields[0] == "survey":
             survey.append(fields[1:])
+        elif fields[0] == "hold":
+            hold_survey.append(fields[1:])
     if not figures:
         failures.append(f"timing {corner}: no figure from the database")
     pins = models[corner]
     for port, kind, transition, clock, value, derated in figures:
         value, derated = float(value), float(derated)
         arcs = pins.get(port, {}).get(kind, {})
-        if kind == "setup":
+        if kind in ("setup", "hold"):
             model = arcs.get((clock, transition))
-            figure = "setup"
+            figure = kind
         else:
             table = arcs.get((clock, transition))
             model = interpolate(*table, loads[port]) if table else None
-            figure = f"clk-to-out {loads[port]:g} fF"
+            figure = f"clk-to-out {arrivals[corner]} {loads[port]:g} fF"
         if model is None:
             failures.append(f"timing {corner}: the model has no {kind} arc of {port} {transition} on {clock}")
             continue
@@ -594,7 +644,7 @@ for corner, (status, output) in sessions.items():
 
     # Every output's clock-to-output arc and transition at the
     # constraints' load, each within the same bound
-    for kind, title in (("output", "clock-to-output"), ("transition", "transition")):
+    for kind, title in (("output", f"{arrival} clock-to-output"), ("transition", "transition")):
         spread = []
         for port, transition, clock, value, slew in survey:
             table = pins.get(port, {}).get(kind, {}).get((clock, transition))
@@ -611,16 +661,42 @@ for corner, (status, output) in sessions.items():
         outside = [item for item in spread if not item[1]]
         low, high = min(spread), max(spread)
         judge(not outside, f"timing {corner}",
-              f"{len(outside)} of {len(spread)} output {title} arcs differ by more than {share:.0%} at the "
-              f"constraints' load, from {low[0]:+.1%} ({low[2]} {low[3]}) to {high[0]:+.1%} ({high[2]} {high[3]})")
+              f"output {title} at the constraints' load: {len(outside)} of {len(spread)} arcs differ by more "
+              f"than {share:.0%}, from {low[0]:+.1%} ({low[2]} {low[3]}) to {high[0]:+.1%} ({high[2]} {high[3]})")
+
+    # Every input's hold against the database's hold check, both ways
+    spread = []
+    timed = set()
+    for port, transition, clock, value in hold_survey:
+        value = float(value)
+        timed.add((port, clock, transition))
+        model = pins.get(port, {}).get("hold", {}).get((clock, transition))
+        if model is None:
+            failures.append(f"timing {corner}: the model has no hold arc of {port} {transition} on {clock}")
+            continue
+        difference = model - value
+        spread.append((difference, abs(difference) <= max(share * abs(value), floor), port, transition))
+    untimed = sorted(f"{port} {transition} on {clock}" for port, arcs in pins.items()
+                     for clock, transition in arcs["hold"] if (port, clock, transition) not in timed)
+    if untimed:
+        failures.append(f"timing {corner}: the database gives no hold for {len(untimed)} hold arcs of the model, "
+                        f"such as {untimed[0]}")
+    if not spread:
+        failures.append(f"timing {corner}: no input hold from the database")
+    else:
+        outside = [item for item in spread if not item[1]]
+        low, high = min(spread), max(spread)
+        judge(not outside, f"timing {corner}",
+              f"input hold: {len(outside)} of {len(spread)} constraints differ by more than {share:.0%} or "
+              f"{floor} ps, from {low[0]:+.2f} ps ({low[2]} {low[3]}) to {high[0]:+.2f} ps ({high[2]} {high[3]})")
 
 if rows:
     print("Model against the database in ps, the database without derates and with them")
-    print(f"  {'corner':<7} {'port':<24} {'figure':<20} {'edge':<5} "
+    print(f"  {'corner':<7} {'port':<24} {'figure':<22} {'edge':<5} "
           f"{'model':>9} {'database':>9} {'derated':>9} {'diff':>7}")
     for corner, port, figure, transition, model, value, derated, difference in rows:
         percent = f"{100 * difference / value:+.1f}%" if value else "-"
-        print(f"  {corner:<7} {port:<24} {figure:<20} {transition:<5} "
+        print(f"  {corner:<7} {port:<24} {figure:<22} {transition:<5} "
               f"{model:9.2f} {value:9.2f} {derated:9.2f} {percent:>7}")
     print()
 

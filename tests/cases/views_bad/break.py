@@ -107,10 +107,16 @@ def setup_larger(piece):
 write(f"{design}_SS.lib", edit_pins(read(f"{design}_SS.lib"), memory_inputs, setup_larger))
 
 
-# FF: every memory output's clock-to-output 5% longer
-def delay_longer(piece):
-    return re.sub(r'(cell_(?:rise|fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)("\))',
-                  lambda match: scaled(match, 1.05), piece)
+# FF: the copy with the latest arrivals that flow/views_timing.tcl writes
+# beside the hold view, and every memory input's hold 10% short
+def hold_shorter(piece):
+    head, found, tail = piece.partition("timing_type : hold_rising;")
+    if not found:
+        return piece
+    tail = re.sub(r'(values\(")([^"]*)("\))', lambda match: scaled(match, 0.90), tail, count=2)
+    return head + found + tail
 
 
-write(f"{design}_FF.lib", edit_pins(read(f"{design}_FF.lib"), memory_outputs, delay_longer))
+with open(os.path.join(source, "latest", f"{design}_FF.lib")) as handle:
+    latest = handle.read()
+write(f"{design}_FF.lib", edit_pins(latest, memory_inputs, hold_shorter))
