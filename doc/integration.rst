@@ -150,8 +150,10 @@ File                            Contents
 ``final/final.def``             the final database as DEF, with fill
 ``views/edgero_pme.lef``        abstract with pins and obstructions
 ``views/edgero_pme.v``          the final netlist
-``views/edgero_pme_SS.lib``     timing model at SS, with the clock latency inside
-``views/edgero_pme_FF.lib``     timing model at FF
+``views/edgero_pme_SS.lib``     timing model at SS, the setup view, with the clock
+                                latency inside
+``views/edgero_pme_FF.lib``     timing model at FF, the hold view, with the clock
+                                latency inside
 ``views/edgero_pme_SS.spef``    parasitics extracted from the final database
 ``views/edgero_pme_FF.spef``    the same, written in the FF session
 ``views/edgero_pme_func.sdc``   constraints of mode func
@@ -176,14 +178,43 @@ over the banks: on release 1.1's slow model, written by the timer alone,
 ``mem_wr_dat_data[135]`` came out 62.8 ps early at the least load of its
 table, and its transition 84% short at the constraints' 10 fF
 (``runs/release_1_2.rst``). The tables carry no derates, like the rest of
-the model. Each clock-to-output table holds the latest arrival at its
-corner, as ``write_timing_model``'s own tables did where the port's driver
-stands at its pin; the FF model thus gives the fast corner's latest
-arrival, not its earliest, and hold at the top against it is not timed on
-the earliest arrival. The netlist and SPEF among the views serve flat
-timing, which is.
+the model.
+
+A Liberty arc holds one delay table, and OpenSTA takes a library for min
+or max analysis only as a whole (``read_liberty -min`` or ``-max``), so
+one model cannot give an output both its earliest and its latest
+arrival. The SS model is therefore the setup view and the FF model the
+hold view. The arcs of each are given in the following table.
+
+======================  ==================================  ==================================
+Arc                     SS model (setup view)               FF model (hold view)
+======================  ==================================  ==================================
+output clock-to-output  latest arrival                      earliest arrival
+output transition       slowest at the pin                  fastest at the pin
+input setup             latest data, earliest capture       latest data, earliest capture
+                        clock                               clock
+input hold              earliest data, latest capture       earliest data, latest capture
+                        clock                               clock
+clock tree path         least and greatest insertion        least and greatest insertion
+======================  ==================================  ==================================
+
+The input constraints and clock tree paths are ``write_timing_model``'s
+own. The top must time setup against the SS model and hold against the
+FF model. Setup at FF against the FF model is optimistic by the spread
+between the latest and earliest arrival, which on release 1.1's database
+was 6.1 to 54.3 ps at 10 fF, with a median of 8.4 ps over the 974 arcs
+and the largest at ``ahb_hresp``. Hold at SS against the SS model is
+optimistic by the same spread at SS, which was not measured. The netlist
+and SPEF among the views serve flat timing, which has neither limit. The
+FF session also writes the model with the latest arrivals into
+``views/latest/``, which is not handed off.
 
 The trunk report (``make trunk-report``) gives insertion delay and skew per
 region at both corners, and ``make trunk-report-doc`` turns it into
 ``doc/trunk_report.rst``. ``make check-views`` reads the LEF and both
-timing models back against the final database.
+timing models back against the final database, each model in a session
+of its own corner. Every output's clock-to-output arc (latest at SS,
+earliest at FF) and transition at the constraints' load, and every
+input's hold, must lie within 2% of the database's figure or 0.1 ps.
+``make check-views-fails`` requires it to refuse a broken copy of the
+views whose FF model is the one with the latest arrivals.
