@@ -82,12 +82,32 @@ foreach group $groups {
     }
 }
 
+# Group drivers keep the places that the trunk stage gave them beside
+# their taps. The tree builder moved leaf_completion_free_1 61 um away,
+# which made its tap 23 ps later than the trunk stage had balanced it.
+set driver_places [dict create]
+foreach group $groups {
+    set inst [$block findInst [lindex $group 3]]
+    dict set driver_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+    $inst setPlacementStatus FIRM
+}
+
 set_wire_rc -clock -layer $cts_wire_layer
 set clock_nets [concat [lmap group $groups { lindex $group 4 }] \
     [lmap port $other_clocks { [[$block findBTerm $port] getNet] getName }]]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+set restored 0
+dict for {name place} $driver_places {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [lindex $place 0]} {
+        $inst setLocation {*}[lindex $place 0]
+        incr restored
+    }
+}
+note "  %-34s %8d" "group drivers moved back to their taps" $restored
 
 # Sinks and leaf nets below a net
 proc tree_below {net {stop {}}} {
@@ -561,6 +581,14 @@ if {[dict get $counts SL] > $slvt_share_max * $total} {
 # ==========================================================================
 # Checks and checkpoint
 # ==========================================================================
+
+dict for {name place} $driver_places {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [lindex $place 0]} {
+        utl::error FLW 95 "group driver $name left its place beside its tap"
+    }
+    $inst setPlacementStatus [lindex $place 1]
+}
 
 global_connect
 require_legal_macros
