@@ -357,6 +357,43 @@ proc swap {inst master} {
     }
 }
 
+# Tree nets whose sinks see more than leaf_slew_ps at SS on these
+# estimates get stronger drivers before the groups are balanced. SS bounds
+# TT on the same wires. In release 1.3's first trees, a window port leaf
+# read 47.9 ps here and 62.9 ps at TT on global-route parasitics, where
+# sign-off allows 60.
+set leaf_slew_ps      40.0
+set leaf_slew_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+proc sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [sta_pin $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+set resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set position [lsearch $leaf_slew_buffers [[$inst getMaster] getName]]
+    if {$position < 0 || $inst in [lmap name $drivers { $block findInst $name }]} continue
+    set before_slew [sink_slew $net]
+    if {$before_slew <= $leaf_slew_ps} continue
+    foreach cell [lrange $leaf_slew_buffers [expr {$position + 1}] end] {
+        swap $inst [[ord::get_db] findMaster $cell]
+        if {[sink_slew $net] <= $leaf_slew_ps} break
+    }
+    incr resized
+    note "  %-44s %-22s %5.1f to %5.1f ps at SS" [$inst getName] [[$inst getMaster] getName] $before_slew [sink_slew $net]
+}
+note "  %-34s %8d" "tree drivers resized for slew" $resized
+
 set before [group_arrivals]
 spread_table "Leaf groups after the tree builder (ps, late)" $before
 
