@@ -358,12 +358,14 @@ proc swap {inst master} {
 }
 
 # Tree nets whose sinks see more than leaf_slew_ps at SS on these
-# estimates get stronger drivers before the groups are balanced. SS bounds
-# TT on the same wires. In release 1.3's first trees, a window port leaf
-# read 47.9 ps here and 62.9 ps at TT on global-route parasitics, where
-# sign-off allows 60.
-set leaf_slew_ps      40.0
-set leaf_slew_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# estimates are split: the half of the sinks on the far side along the
+# net's longer span moves to a copy of its driver placed at their centre,
+# and the driver moves to the centre of the rest. SS bounds TT on the same
+# wires. In release 1.3's first trees a window port net of 21 sinks read
+# 47.9 ps here and 62.9 ps at TT on global-route parasitics, where sign-off
+# allows 60, and a driver of BUFx24 in place of BUFx12f took only 2.1 ps
+# off: these slews are the wires'.
+set leaf_slew_ps 40.0
 
 proc sink_slew {net} {
     set worst 0.0
@@ -375,24 +377,73 @@ proc sink_slew {net} {
     return $worst
 }
 
-set resized 0
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    set core [$::block getCoreArea]
+    $inst setLocation \
+        [expr {min(max(round($x * $::dbu) - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max(round($y * $::dbu) - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+}
+
+proc mean_place {sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+set split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    set position [lsearch $leaf_slew_buffers [[$inst getMaster] getName]]
-    if {$position < 0 || $inst in [lmap name $drivers { $block findInst $name }]} continue
+    if {[$inst getName] in $drivers || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
+    }
+    if {[llength $sinks] < 4} continue
     set before_slew [sink_slew $net]
     if {$before_slew <= $leaf_slew_ps} continue
-    foreach cell [lrange $leaf_slew_buffers [expr {$position + 1}] end] {
-        swap $inst [[ord::get_db] findMaster $cell]
-        if {[sink_slew $net] <= $leaf_slew_ps} break
+
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_[incr split_count]]
+    $copy setPlacementStatus PLACED
+    place_at $copy {*}[mean_place $far]
+    place_at $inst {*}[mean_place $near]
+    set copy_net [odb::dbNet_create $block clknet_split_$split_count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
     }
-    incr resized
-    note "  %-44s %-22s %5.1f to %5.1f ps at SS" [$inst getName] [[$inst getMaster] getName] $before_slew [sink_slew $net]
+    foreach changed [list $net $copy_net [[$inst findITerm A] getNet]] {
+        est::estimate_parasitic_net [get_nets [$changed getName]]
+    }
+    note "  %-44s %3d sinks %5.1f ps at SS, split to %5.1f and %5.1f ps" [$net getName] [llength $sinks] \
+        $before_slew [sink_slew $net] [sink_slew $copy_net]
 }
-note "  %-34s %8d" "tree drivers resized for slew" $resized
+note "  %-34s %8d" "tree nets split for slew" $split_count
+if {$split_count} {
+    detailed_placement
+    estimate_clock_parasitics
+}
 
 set before [group_arrivals]
 spread_table "Leaf groups after the tree builder (ps, late)" $before
