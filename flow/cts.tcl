@@ -401,7 +401,8 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {[$inst getName] in $drivers || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {[$inst getName] in $drivers || ![regexp {^BUF} [[$inst getMaster] getName]] ||
+        [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
