@@ -359,7 +359,11 @@ No macro lies within 10 um of the middle of the south edge, where the
 The 523 read-return and write-data pins are spread along the south edge
 under the staging row. Their first register stands in the channels or in
 the band above the banks, reached over the banks on M5 to M7, because the
-SRAM obstruction covers M1 to M4 only. The channels carry a partial
+SRAM obstruction covers M1 to M4 only. The port buffer of a pin under a
+bank stands in the first row above the bank, over its pin, so that M5
+reaches the pin straight across the bank. Placed freely, such a buffer
+stood up to 79 um from its pin, and its route went round the banks on M2
+to M4. The channels carry a partial
 placement density limit during global placement, not a full blockage, so
 they take their registers and each SRAM input's hold buffers.
 
@@ -389,9 +393,16 @@ has a copy of the gate at its centroid, on a trunk tap of its own, with
 the same enable and test enable. Ungated slices hang on ungated taps
 through a leaf driver. Shorter arms are padded so that every tap's arrival
 is within 15 ps of the others at both corners. Clock tree synthesis builds
-a tree below each gate and leaf driver only, and the trees are legalized
-before their groups are padded to one common mean arrival within 20 ps at
-both corners. Memory-port registers form groups of their own, because
+a tree below each gate and leaf driver only, with the gates and leaf
+drivers held at their taps, and the trees are legalized before their
+groups are padded to one common mean arrival within 20 ps at both
+corners. Every SRAM clock pin has a buffer of its own at the pin, fed from
+the net above its nearest leaf, because the SRAM pins load 25 fF each and
+the descriptor store's pin lay 49 um from its leaf driver. A register more
+than 45 um from its leaf driver moves to the nearest leaf of its group,
+and a tree net whose sinks see more than 40 ps of slew at SS on the tree
+stage's estimates is split in two, so that every clock pin stays within
+55 ps at TT on the extracted layout against sign-off's 60. Memory-port registers form groups of their own, because
 sign-off holds port registers to within 44 ps of their mean (5% of
 889 ps).
 

@@ -61,6 +61,18 @@ Store clock, as built        final, partly   -5.0      -         +8.0       -   
 Store clock on parent net    final, partly   -22.5     -         +7.6       -         -    -             release_1_2.rst
 ECO stage rebuilt by make    ECO, extracted  +0.7      0.0       +8.7       -         0    -             release_1_2.rst
 Release 1.2 (1.1's layout)   sign-off        +0.7      0.0       +8.5       0         0    10,071        release_1_2.rst
+Release 1.3, tree 1          placement       -22.6     -0.397    +16.4      0.099     -    9,548.7       release_1_3.rst
+Release 1.3, tree 1          tree stage      -0.1      -0.000    +5.0       -         -    -             release_1_3.rst
+Release 1.3, tree 1          global route    +10.1     0.0       +2.1       0         -    -             release_1_3.rst
+Release 1.3, tree 2          tree stage      +0.7      0.0       +4.9       -         -    -             release_1_3.rst
+Release 1.3, tree 2          global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
+Release 1.3, tree 3          tree, stopped   -         -         -          -         -    -             release_1_3.rst
+Release 1.3, tree 4          tree stage      +0.7      0.0       +4.9       -         -    -             release_1_3.rst
+Release 1.3, tree 4          global route    +10.2     0.0       +5.0       0         -    -             release_1_3.rst
+Release 1.3, tree 4          route, stopped  -         -         -          -         -    -             release_1_3.rst
+Release 1.3, port buffers    placement       -15.8     -0.898    +19.4      0.0998    -    9,539.1       release_1_3.rst
+Release 1.3, port buffers    tree stage      +0.3      0.0       +5.0       -         -    -             release_1_3.rst
+Release 1.3, port buffers    global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted

@@ -1,0 +1,280 @@
+.. ==========================================================================
+.. release_1_3.rst   Release 1.3: store write register and clock trees
+.. ==========================================================================
+
+==============================================================
+Release 1.3: the store's write register and the clock trees
+==============================================================
+
+1. Runs
+=======
+
+Release 1.3 changes the RTL after the freeze (the descriptor store's
+write register), the tree stage, the ECO round's clock slew check, the
+output constraints and the placement of the port buffers over the
+staging banks, and writes the FF timing model as a hold view. Each change
+was judged at the tree stage and on global-route parasitics before
+detailed routing. The runs of this record are listed in the following
+table.
+
+==================  =======================================================
+Run                 What was run
+==================  =======================================================
+Bench and mutants   ``signoff run --only lock,design,bench,coverage`` and
+                    ``--only mutants`` on the new RTL, 4 threads
+                    (section 2).
+Store path          OpenROAD on release 1.2's final database with
+                    sign-off's SS parasitics: the worst setup path into
+                    the store's data pins (section 2).
+Trees 1 to 4        ``make global-route THREADS=8`` in a clean clone
+                    with an empty build folder at 8567604, whose tree
+                    stage put the store's clock pin back on a leaf (fixed
+                    by 09db4a4) and which was stopped in global route;
+                    then the tree stage and global route again at 09db4a4
+                    (tree 1), 8bbcf47 (tree 2), 436d6d4 (tree 3, resized
+                    drivers, stopped in its tree stage) and 47f4ba1 (tree
+                    4), each reusing the earlier stages by their content
+                    stamps (section 3).
+Tree judgement      ``scripts/trunk_report.tcl`` on each tree stage's
+                    database (placement estimates) and on global route;
+                    clock pin slews at TT and the store's paths by
+                    OpenROAD sessions on the same databases (sections 3
+                    to 5).
+Tree 4, routed      ``make views THREADS=8`` on tree 4 from global route
+                    on, stopped in detailed routing when the port buffer
+                    run had passed global route.
+Port buffers        ``make global-route THREADS=4`` with the port buffers
+                    held over their pins (section 5), from global
+                    placement, in a copy of tree 4's build up to the
+                    power grid, at ec75f44 (9d693fa and the placement
+                    change), then ``make route THREADS=8``.
+==================  =======================================================
+
+2. The store's write path
+=========================
+
+On release 1.2's extracted layout the worst setup path at SS ran from
+``u_fetch._6519_``, a landing select register that synthesis left
+unnamed, to ``u_fetch.store.ram/wd_in[106]``. OpenROAD on sign-off's SS
+parasitics (no derate) splits its 792 ps as follows.
+
+=======================================  ==========
+Part of the path                         Delay (ps)
+=======================================  ==========
+clock to output                          98
+line and half select, fanout of 66       291
+data multiplexers                        233
+two buffers and 71 ps of wire to store   170
+=======================================  ==========
+
+The select and its fanout, not the wire to the store, are the bulk of it,
+so bringing the store's clock pin earlier took setup margin from this
+path (``runs/release_1_2.rst``, section 5). The store's write (data, slot
+and enable) is now registered and reaches the store in the next cycle. A
+read is not granted while a registered write stands, so the port is
+never asked twice and no row is read in the cycle of its own write; a
+descriptor can be read two cycles after its write is granted, and the
+slots are still written in ring order. Specification section 2.2 states
+this, and ``runs/rtl_freeze.rst`` lists the change.
+
+The bench passed 17 of 17 items with coverage 3 of 3 (100% of lines and
+branches), page_cycles 128 against 131, commit latency 6,357 ps against
+6,488 at the freeze. The mutants check gave 28 of 30 and 17 of 20, as
+before, with the staging gate's survivor renumbered 6. The synthesized
+netlist has 12,029 flops, 137 more than release 1.2's.
+
+3. Clock trees
+==============
+
+The store's clock pin hung on the nearest leaf of its region's gated
+trees, 49.1 um from the leaf driver, and arrived last of every clock pin
+(352.4 ps at SS in release 1.2). The tree stage now gives every SRAM clock
+pin a BUFx12f of its own, placed at the pin and fed from the net above its
+nearest leaf, so that the pin is one level earlier and its wire short.
+Registers more than 45 um from their leaf driver move to the leaf of
+their group whose driver lies nearest.
+
+The first tree showed two more faults. The tree builder had moved the
+ungated groups' leaf drivers toward their sinks, up to 60.9 um
+(``leaf_completion_free_1``), which left long unbuffered tap nets: the
+taps spread by 32.9 ps at the tree stage where the trunk stage had left
+11.4 ps. The drivers are now held firm while the trees are built, and the
+stage stops if one has left its place. A window port net of 21 sinks read
+47.9 ps at SS on the tree stage's estimates and 62.9 ps at TT on
+global-route parasitics. Resized to BUFx24, it lost only 2.1 ps, since
+the slew is its wire's (tree 3). Nets over 40 ps at SS on the estimates
+are now split: the near half of the sinks keeps the driver, moved to
+their centre, and a copy of the driver at the centre of the far half
+takes the rest. In tree 4, the four such nets went from 42.9 to 50.7 ps
+to 9.2 to 29.5 ps.
+
+The trunk report of each tree is given in the following table, in ps at
+SS, the worse corner for every figure. The targets are 350, 80, 25 and
+40 ps (section 7).
+
+==============================  ===========  =====  =====  ==========
+Tree, parasitics                 Insertion   Skew   Taps   Port regs
+==============================  ===========  =====  =====  ==========
+Release 1.1, global route        379.6        72.6   31.8   23.7
+Release 1.1, extracted final     352.4        59.6   24.4   24.7
+Tree 1, tree stage               348.9        31.9   32.9   24.7
+Tree 1, global route             364.0        45.2   29.8   38.4
+Tree 2, tree stage               343.0        36.9   12.0   24.4
+Tree 2, global route             353.7        46.1   12.6   46.1
+Tree 4, tree stage               343.0        36.9   12.0   24.4
+Tree 4, global route             359.7        52.1   12.8   31.1
+==============================  ===========  =====  =====  ==========
+
+Release 1.1 lost 27.2 ps of insertion from global route to the extracted
+final layout. In tree 4 the latest pins on global-route parasitics are
+four registers (``u_eng_reset.stages``, ``u_fetch.line_sum[5:6]``) on
+the copy that the split of ``clk_leaf_fetch_free_1``'s far leaf placed
+at their centre, 66 um from the group's other registers, at 359.7 ps; the
+staging port registers that were latest in trees 1 and 2 read 344.5 ps
+or less. The store's clock pin reads 346.3 ps there, against 379.6 in
+release 1.1. The gated share is 95.3% (11,067 of 11,617 flops) in every
+tree.
+
+4. Clock slew at TT
+===================
+
+Sign-off judged release 1.2's worst clock slew at 58.8 ps at TT against
+60, on ``u_stage.mem_wr_dat_data[129]``, a staging port register that the
+tree builder had left 77 um from its leaf driver. OpenROAD with the TT
+views on sign-off's parasitics reads the SRAM clock pins, which sign-off's
+clock slew leaves out, at 81.0 ps (descriptor store) and 72.5 ps (a score
+file). The ECO round bounded clock slew at 75 ps at SS, from a ratio of
+1.35 read on two of release 1.0's leaf nets, and did not see that
+register: it read 63.1 ps at SS and 58.8 ps at TT, because a slew that
+the wire sets barely changes with the corner. The ECO round now defines
+a TT scene on the same extracted wires, reads every clock pin's TT slew
+(SRAM pins included) and resizes the drivers of nets over 55 ps. On
+release 1.2's round-2 database (``ECO_ROUND=3``, nothing repaired) it
+counted three clock nets over 55 ps at TT: the store's and a score file's
+leaves and the staging port leaf.
+
+The worst clock pin slew at TT of each tree is given in the following
+table, in ps, on the tree stage's estimates and on global-route
+parasitics.
+
+==============================  ==========  ============  ==============
+Tree                            Tree stage  Global route  Pins over 55
+==============================  ==========  ============  ==============
+Tree 1                          50.6        62.9          0 and 15
+Tree 4                          35.8        45.4          0 and 0
+Port buffers (section 5)        -           42.9          -  and 0
+==============================  ==========  ============  ==============
+
+5. Output transitions
+=====================
+
+The timing models gave 325.7 ps of transition at ``mem_wr_dat_data[135]``
+at SS with the 10 fF port load, and sign-off's electrical check passed at
+0.317 ns. Both are right. The 320 ps limit is the cells' own, in their
+Liberty, and binds cell pins only. A top-level output has no Liberty, so
+sign-off's slew check never judged the port: its worst, 0.317 ns, was at
+``u_stage._3780_/A1``. With a limit set on that port in an OpenROAD
+session on sign-off's SS parasitics, the check reads the port at
+325.74 ps rising (289.77 ps falling), the model's figure. On release
+1.2's round-2 database with the limit on every output, that port was the
+only slew miss. Note that OpenSTA's ``slew_max`` property of a port gave
+the falling figure there; the models and checks use the rising and
+falling properties.
+
+The constraints now set the cells' 320 ps limit on every output, so that
+repair and sign-off judge the ports with their load. That alone did not
+fix them: on tree 4's global routes 8 outputs read over 320 ps at SS, up
+to 686.7 ps at ``mem_wr_dat_data[99]``, and the global-route repair left
+them. The port buffer of that pin stood 79 um west of it, in front of
+bank 0, and its guides ran north over the banks, east on M2 and M4 and
+down the 4 um gap between banks 1 and 2 (74 um of M2, 66 of M3, 55 of M4
+and 91 of M5 guides). The pins lie on M5 at the south edge, under the
+banks. The 394 port buffers of pins under a bank are now held firm above
+the bank, over their pins, during global placement, and legalized after,
+so that M5 reaches each pin straight across the bank. The pin plan and
+the macro rows are unchanged.
+
+The same tree stage with the port buffers held, on global-route
+parasitics, is compared with tree 4 in the following table.
+
+=====================================  ========  ============
+Figure, SS unless named                Tree 4    Port buffers
+=====================================  ========  ============
+outputs over 320 ps                    8         0
+worst output transition (ps)           686.7     250.8
+eng_clk insertion (ps)                 359.7     350.2
+eng_clk skew (ps)                      52.1      41.8
+tap spread (ps)                        12.8      10.2
+port register spread (ps)              31.1      27.9
+worst clock slew at TT (ps)            45.4      42.9
+setup (ps)                             +10.2     +10.1
+hold at FF (ps)                        +5.0      +5.0
+setup into the store's data pins (ps)  +380.9    +422.9
+setup into the store's write register  +102.5    +91.0
+=====================================  ========  ============
+
+With the port buffers held, the latest pin on global-route parasitics is
+the descriptor store's clock pin, at 350.2 ps. Its setup margin is now
+422.9 ps, so the pin could move one more level up the tree if the
+extracted layout needs it.
+
+6. Tap and port register budgets
+================================
+
+The plan's budgets of 15 ps for the taps and 20 ps for the port
+registers exist to hold the skew within 80 ps and the port registers
+within sign-off's port skew. Specification section 6.1 now derives them
+from those targets: the taps may spread by 80 less the regional trees'
+50 ps and 5 ps of margin, 25 ps, and the port registers by sign-off's
+44.45 ps about their mean less 4.45 ps of margin, 40 ps. The trunk stage
+still pads the taps within 15 ps on its estimates, and the tree stage
+the leaf groups' means within 20 ps. On release 1.1's extracted layout
+(24.4 and 24.7 ps) both derived budgets are met; the trunk report of
+that layout failed them against 15 and 20.
+
+7. Hold view
+============
+
+The FF timing model is now the hold view: every output's tables hold
+its earliest clock-to-output and fastest transition at FF, timed on the
+extracted wires at each load, one corner a session. Its inputs keep the
+hold constraints of ``write_timing_model``, which count from the latest
+capture clock and the earliest data path. ``make check-views`` judges
+the FF model's output arcs against the final database's earliest
+arrivals and every input's hold constraint against the database. On
+release 1.2's database it passed 41 of 41 items: earliest arcs within
+-0.0% to +0.1%, transitions within -1.0% to +0.5%, and all 708 input
+holds equal to the database's to 0.01 ps. The same model with the latest
+arrivals, which release 1.2 handed off, is refused with all 974 arcs
+over 2% (+2.4% to +23.8%). At 10 fF the latest and earliest arrivals at
+FF differ by 6.1 to 54.3 ps. The SS model is the setup view, as before.
+A top that checks setup at FF or hold at SS against these models is
+optimistic; that is written in the integration notes, section 6.
+
+8. Surviving mutants
+====================
+
+Two survivors could break a rule of the specification that no port
+shows: the staging clock gate not held open during the engine reset, and
+the status request reduced to a pulse. Probes bound into the units
+(``tb/pme_tb_probes.sv``) check that the status request holds until it
+is acknowledged and that every staging register holds its reset value
+after each engine reset, and an idle-looking start (every write credit
+at 4, no slot occupied, the window empty, the staging registers off
+their reset values) runs the reset sweep. On copies of the RTL with each
+mutation, both runs of the extra bench fail and every run of the main
+bench passes. Sign-off's design check refuses ``bind`` in the main bench,
+so the probes run in an extra bench, and the mutants check simulates each
+mutant as a flattened netlist in which the bound units do not exist:
+the counts stay at 28 of 30 and 17 of 20, with both survivors listed in
+``tests/cases/README.rst``, section 4.
+
+9. SLVT share
+=============
+
+``scripts/check_floorplan.py`` now counts the threshold flavours by
+master on the database that it is given, as the placement and tree
+stages do, and fails above 32% of cells. ``make signoff`` runs it on the
+final database. On release 1.2's final database it counted 1,791 SLVT
+cells of 73,106 (2.4%), and on its placed database 4 (0.0%). The broken
+floorplan case, with cells swapped to SLVT up to 40.0%, is refused.
