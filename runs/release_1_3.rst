@@ -47,7 +47,8 @@ Port buffers        ``make global-route THREADS=4`` with the port buffers
                     held over their pins (section 5), from global
                     placement, in a copy of tree 4's build up to the
                     power grid, at ec75f44 (9d693fa and the placement
-                    change), then ``make route THREADS=8``.
+                    change), then ``make route THREADS=8``, which was
+                    stopped in its detailed route (section 10).
 ==================  =======================================================
 
 2. The store's write path
@@ -278,3 +279,21 @@ stages do, and fails above 32% of cells. ``make signoff`` runs it on the
 final database. On release 1.2's final database it counted 1,791 SLVT
 cells of 73,106 (2.4%), and on its placed database 4 (0.0%). The broken
 floorplan case, with cells swapped to SLVT up to 40.0%, is refused.
+
+10. Not yet run
+===============
+
+Release 1.3 has not been routed or signed off. Both detailed routes
+were stopped before they ended. Tree 4's left 23,345 violations after its
+first iteration and 2,934 after its second, and was stopped in its third
+(2,711 at half of it) when the port buffer build passed global route. The
+port buffer build's left 23,207 and 3,131, and was stopped at the start
+of its third, 67 minutes in, so that the session could end between runs.
+Neither the extracted figures nor the ECO rounds, views, equivalence and
+sign-off of the new RTL exist yet. The global-route figures above were made with 4 threads
+from global placement on, and the release run will use 8 from synthesis
+on, so its placement and figures will differ. The next step is ``make
+views THREADS=8`` from an empty build folder at the last commit, the
+views that it writes committed, and ``make signoff THREADS=8`` from a
+clean checkout, so that sign-off's rebuilt check compares the committed
+views with the same build.

@@ -73,6 +73,7 @@ Release 1.3, tree 4          route, stopped  -         -         -          -   
 Release 1.3, port buffers    placement       -15.8     -0.898    +19.4      0.0998    -    9,539.1       release_1_3.rst
 Release 1.3, port buffers    tree stage      +0.3      0.0       +5.0       -         -    -             release_1_3.rst
 Release 1.3, port buffers    global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
+Release 1.3, port buffers    route, stopped  -         -         -          -         -    -             release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted
