@@ -48,7 +48,22 @@ Port buffers        ``make global-route THREADS=4`` with the port buffers
                     placement, in a copy of tree 4's build up to the
                     power grid, at ec75f44 (9d693fa and the placement
                     change), then ``make route THREADS=8``, which was
-                    stopped in its detailed route (section 10).
+                    stopped in its detailed route.
+Release build       ``make views THREADS=8`` in the port buffer build's
+                    clone, brought to a79f608 (the commits after ec75f44
+                    change records only), from detailed routing on: the
+                    routed layout, the ECO rounds, the final stage and
+                    the views (section 10).
+Reproduction        ``make global-route THREADS=8`` in a clean clone at
+                    a79f608 with an empty build folder, on 7 cores beside
+                    the release build's detailed route (59 minutes,
+                    section 10).
+Record              ``signoff run --record`` on the release build, with
+                    its views copied into ``views/``; its figures are
+                    ``runs/signoff.csv`` (section 11).
+Release             ``make signoff THREADS=8`` in a clean clone at the
+                    release commit with the release build's folder
+                    (section 11).
 ==================  =======================================================
 
 2. The store's write path
@@ -280,20 +295,60 @@ final database. On release 1.2's final database it counted 1,791 SLVT
 cells of 73,106 (2.4%), and on its placed database 4 (0.0%). The broken
 floorplan case, with cells swapped to SLVT up to 40.0%, is refused.
 
-10. Not yet run
-===============
+10. Routing, ECO rounds and the views
+=====================================
 
-Release 1.3 has not been routed or signed off. Both detailed routes
-were stopped before they ended. Tree 4's left 23,345 violations after its
-first iteration and 2,934 after its second, and was stopped in its third
-(2,711 at half of it) when the port buffer build passed global route. The
-port buffer build's left 23,207 and 3,131, and was stopped at the start
-of its third, 67 minutes in, so that the session could end between runs.
-Neither the extracted figures nor the ECO rounds, views, equivalence and
-sign-off of the new RTL exist yet. The global-route figures above were made with 4 threads
-from global placement on, and the release run will use 8 from synthesis
-on, so its placement and figures will differ. The next step is ``make
-views THREADS=8`` from an empty build folder at the last commit, the
-views that it writes committed, and ``make signoff THREADS=8`` from a
-clean checkout, so that sign-off's rebuilt check compares the committed
-views with the same build.
+Both earlier detailed routes of release 1.3 were stopped before they
+ended, so that a session could end between runs: tree 4's in its third
+iteration (23,345, 2,934 and 2,711 violations) and the port buffer
+build's after its second (23,207 and 3,131). The release build took up
+the port buffer build's clone at a79f608, whose commits after ec75f44
+change records only, so ``make views THREADS=8`` reused every stage up
+to global route by its content stamps and started at detailed routing.
+
+Beside it, the reproduction ran ``make global-route THREADS=8`` in a
+clean clone at a79f608 from an empty build folder. Every netlist,
+database and parasitics file that it wrote, from ``synth/synth.v`` to
+``route/global.odb`` and ``route/global_SS.spef``, is identical byte for
+byte to the release build's (17 files), although the release build's
+placement stages had run on 4 threads and the reproduction's on 8. A
+build from an empty folder at the release commit therefore reaches the
+same global route as the release build.
+
+The detailed route took 114.2 minutes on 8 threads (peak resident size
+30.6 GB) and ended with 0 violations: 23,207, 3,131, 2,342 and then 5,
+1, 1 and 0. The signal wires are 607,863 um on M2 to M7, against
+596,558 um in release 1.1. The routed layout on the extracted wires,
+before any ECO round, read as follows (trunk report with
+``PARASITICS=extracted`` on ``route/route.odb``; TT clock slew and the
+store's paths by OpenROAD sessions on the first ECO round's extraction).
+
+=====================================  ========  =============
+Figure, SS unless named                Routed    Target
+=====================================  ========  =============
+eng_clk insertion (ps)                 333.8     350, aim 345
+eng_clk skew (ps)                      38.9      80
+eng_clk insertion at FF (ps)           217.9     350
+eng_clk skew at FF (ps)                29.5      80
+tap spread (ps)                        15.8      25
+port register spread (ps)              19.6      40
+gated share                            95.3%     85%
+worst clock pin slew at TT (ps)        36.6      55
+outputs over 320 ps                    0         0
+worst output transition (ps)           204.7     320
+setup (ps)                             -7.5      0
+hold at FF (ps)                        -0.9      0
+setup into the store's data pins (ps)  +454.6    -
+setup into the store's write register  +90.5     -
+=====================================  ========  =============
+
+The latest pin is still the descriptor store's clock pin, at 333.8 ps,
+18.6 ps earlier than release 1.1's 352.4 ps; the next are staging
+registers at 324.4 ps. The worst clock pin slew at TT is a staging port
+register's, 36.6 ps; no pin of 12,063 is over 55 ps.
+
+The first ECO round changed 374 cells and rerouted 752 nets; on its
+estimates of the new nets it read +14.0 ps of setup at SS, +10.0 ps of
+hold at FF and no slew, capacitance or clock slew miss. Its detailed
+route, the later rounds, the final stage, the views and the sign-off had
+not ended when this was written.
