@@ -140,16 +140,33 @@ $(BUILD)/route/eco.sha256: $(BUILD)/route/route.odb flow/eco.tcl flow/extract.tc
 	$(stamp)
 
 # Each round is a session of its own; the one that finds every bound met,
-# or follows the last repair round, writes eco.odb (flow/eco.tcl).
+# or follows the last repair round, writes eco.odb (flow/eco.tcl). A round
+# takes an hour or more, so a round's database is kept, with a copy of the
+# stage's stamp, and a later run whose stamp is the same takes it up
+# instead of running the round again. Once a round runs, every later one
+# runs too.
 $(BUILD)/route/eco.odb: $(BUILD)/route/eco.sha256
-	rm -f $@ $(BUILD)/route/eco_round_*.odb $(BUILD)/route/eco.log
-	round=1; while [ ! -f $@ ]; do \
-		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(BUILD)/route/eco.log 2>&1; \
-		if [ ! -f $@ ] && [ ! -f $(BUILD)/route/eco_round_$$round.odb ]; then \
-			grep -E '^\[ERROR|^Error' $(BUILD)/route/eco.log; echo "ECO round $$round stopped"; exit 1; \
+	rm -f $@ $(BUILD)/route/eco.rpt $(BUILD)/route/eco.log
+	round=1; kept=yes; while [ ! -f $@ ]; do \
+		database=$(BUILD)/route/eco_round_$$round.odb; \
+		if [ $$kept = yes ] && [ -f $$database ] && cmp -s $$database.sha256 $<; then \
+			echo "ECO round $$round kept from an earlier run with the same stamp" | tee -a $(BUILD)/route/eco.log; \
+		else \
+			kept=no; \
+			for stale in $(BUILD)/route/eco_round_*.odb; do \
+				number=$${stale##*_}; number=$${number%.odb}; \
+				if [ -f $$stale ] && [ $$number -ge $$round ]; then rm -f $$stale $$stale.sha256; fi; \
+			done; \
+			rm -f $(BUILD)/route/eco_report_$$round.rpt; \
+			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl >> $(BUILD)/route/eco.log 2>&1; \
+			if [ ! -f $@ ] && [ ! -f $$database ]; then \
+				grep -E '^\[ERROR|^Error' $(BUILD)/route/eco.log; echo "ECO round $$round stopped"; exit 1; \
+			fi; \
+			if [ -f $$database ]; then cp $< $$database.sha256; fi; \
 		fi; \
 		round=$$((round + 1)); \
-	done
+	done; \
+	for part in $$(seq 1 $$((round - 1))); do cat $(BUILD)/route/eco_report_$$part.rpt; done > $(BUILD)/route/eco.rpt
 	@test $@ -nt $<
 	@cat $(BUILD)/route/eco.rpt
 

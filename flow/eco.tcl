@@ -4,6 +4,10 @@
 
 # Run as: ECO_ROUND=N openroad -no_init -exit flow/eco.tcl
 #
+# make runs the rounds in turn and keeps a round's database from an earlier
+# run whose inputs had the same content (Makefile, ECO stage), since a
+# round takes an hour or more and a stopped session ends the stage's run.
+#
 # Round 1 starts from the routed database, round N from round N-1's. Each
 # round is a session of its own: a second round in the same session
 # stopped in repair_design on guides that the router had left (RSZ-0074).
@@ -124,7 +128,10 @@ proc clock_slew {net} {
     return $worst
 }
 
-set report [open $out_dir/eco.rpt [expr {$round == 1 ? "w" : "a"}]]
+# Each round writes its own part of the report, so that a round kept from
+# an earlier run of the same inputs keeps its lines; make joins the parts
+# into eco.rpt.
+set report [open $out_dir/eco_report_$round.rpt w]
 proc slacks {title} {
     timing_line $title
     note "  %-30s %9d %11d %9d" "slew, capacitance, clock slew" [sta::max_slew_violation_count] \
@@ -287,8 +294,37 @@ proc repair_round {round spef} {
 # ==========================================================================
 
 # The router can stop on a pin without access point (DRT-1231), on a net
-# that the repair did not touch. That net's wires go as well, and the
-# router runs again.
+# that the repair did not touch. Every net that the attempt's log names so
+# loses its wires as well, and the router runs again. The log prints an
+# instance's name as the database holds it, with the backslashes before
+# its brackets: release 1.3's first round stopped on two such pins, and
+# FLW 84 when the backslashes were taken off.
+proc access_point_nets {log} {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {-> inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $text] {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 84 "DRT-1231 names $inst_name, which is not in the database"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 99 "DRT-1231 names pin $pin_name of $inst_name, which has no net"
+        }
+        set net [$iterm getNet]
+        if {$net ni $nets} {
+            lappend nets $net
+            note "  %-30s %s/%s, net %s" "no access point, rerouted" [$inst getName] $pin_name [$net getName]
+        }
+    }
+    return $nets
+}
+
 proc detailed_route_round {round} {
     global block out_dir route_end_iter eco_route_attempts
     for {set attempt 1} {1} {incr attempt} {
@@ -297,20 +333,14 @@ proc detailed_route_round {round} {
             tee -file $log [list detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1]
         } message]
         if {!$failed} break
-        set handle [open $log]
-        set found [regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} [read $handle] -> inst_name pin_name]
-        close $handle
-        if {!$found || $attempt >= $eco_route_attempts} {
+        set nets [access_point_nets $log]
+        if {![llength $nets] || $attempt >= $eco_route_attempts} {
             utl::error FLW 83 "the ECO route stopped ($message), see $log"
         }
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 84 "DRT-1231 names $inst_name, which is not in the database"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        note "  %-30s %s/%s, net %s" "no access point, rerouted" [$inst getName] $pin_name [$net getName]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
     note "  %-30s %9d" "router violations" [detailed_route_num_drvs]
