@@ -349,6 +349,33 @@ register's, 36.6 ps; no pin of 12,063 is over 55 ps.
 
 The first ECO round changed 374 cells and rerouted 752 nets; on its
 estimates of the new nets it read +14.0 ps of setup at SS, +10.0 ps of
-hold at FF and no slew, capacitance or clock slew miss. Its detailed
-route, the later rounds, the final stage, the views and the sign-off had
-not ended when this was written.
+hold at FF and no slew, capacitance or clock slew miss.
+
+Its detailed route ran its first two iterations over the whole die (664
+violations after 29.8 minutes, 188 after 34.3 more) and stopped at the
+start of its third, 65 minutes into the route, on two pins without an
+access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_window.entry_source\[0\]\[136\]$_DFFE_PP_/SI does not have access point
+    [ERROR DRT-1231] Pin u_stage.channel_valid$_SDFF_PP0_/SE does not have access point
+
+The round's remedy for that stop, rerouting the named net and routing
+again, had never run: every earlier ECO route had ended on its first
+attempt. It stopped at once with
+
+::
+
+    [ERROR FLW-0084] DRT-1231 names u_window.entry_source\[0\]\[136\]$_DFFE_PP_, which is not in the database
+
+because it took the backslashes off the name, which the database keeps,
+and it would have handled only the first of the two pins. It now looks
+each name up as the log prints it, takes every pin of the attempt, and
+stops with FLW 84 only on a name that the database does not hold (seen on
+a made-up log; on this log it found both nets, ``_39543_`` and
+``scan_en_leaf_161_net13902``). Since a round takes an hour or more and a
+stopped session ends the stage's run, ``make`` now keeps each finished
+round's database with a copy of the stage's stamp and takes it up on a
+later run with the same stamp (42096b3). The ECO stage was started again
+from its first round at 42096b3.

@@ -74,6 +74,9 @@ Release 1.3, port buffers    placement       -15.8     -0.898    +19.4      0.09
 Release 1.3, port buffers    tree stage      +0.3      0.0       +5.0       -         -    -             release_1_3.rst
 Release 1.3, port buffers    global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
 Release 1.3, port buffers    route, stopped  -         -         -          -         -    -             release_1_3.rst
+Release 1.3, reproduction    global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
+Release 1.3, release build   detailed route  -7.5      -0.034    -0.9       -         -    -             release_1_3.rst
+Release 1.3, release build   ECO 1, stopped  -         -         -          -         -    -             release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted

@@ -53,9 +53,14 @@ split, the ECO round times clock slew at TT, the outputs carry the 320 ps
 transition limit and the port buffers of pins under the staging banks
 are placed over their pins, the FF timing model is a hold view, and the
 floorplan check counts the SLVT share. They were judged at the tree stage
-and on global-route parasitics. The sign-off run from a clean checkout
-has not been made yet, so the figures below are release 1.2's and 1.1's
-unless a row names release 1.3.
+and on global-route parasitics, and the release build is routed: 0
+router violations, eng_clk insertion 333.8 ps and skew 38.9 ps at SS on
+the extracted wires, worst clock pin slew 36.6 ps at TT, no output over
+320 ps, setup -7.5 ps at SS and hold -0.9 ps at FF before the ECO rounds.
+Its first ECO round stopped on a fault of the round's own remedy for
+pins without access points (fixed in 42096b3) and was started again. The
+ECO rounds, views and the sign-off run have not ended yet, so the figures
+below are release 1.2's and 1.1's unless a row names release 1.3.
 
 ## 2. Targets and results
 
@@ -134,14 +139,20 @@ Open, each a row of `signoff/pending` with its figure:
 - The trunk keeps the least width at double spacing, because the kit's
   deck refuses double-width M6 and M7 wires.
 
-Not yet done for release 1.3: its detailed route, ECO rounds, views and
-`make signoff` from a clean checkout with an empty build folder, and the
-records that follow them.
+Not yet done for release 1.3: its ECO rounds, final stage, views and
+`make signoff`, and the records that follow them. A clean clone at
+a79f608 rebuilt every stage from an empty build folder to global route
+identical byte for byte to the release build's. The whole flow now takes
+longer than one working session (about an hour to global route, 114
+minutes of detailed routing, and an hour or more for each ECO round), so
+`make` keeps each finished ECO round and takes it up again on a run whose
+inputs have the same content.
 
 Weaknesses: the worst clock slew of release 1.1, 58.8 ps at TT, leaves
 1.2 ps to the limit; release 1.3 builds the tree for 55 ps (42.9 ps on
-global-route parasitics) and its ECO round times clock slew at TT, but
-neither is shown on an extracted layout yet. Release 1.1's ECO rounds
+global-route parasitics, 36.6 ps on the routed layout's extracted wires
+before the ECO rounds) and its ECO round times clock slew at TT, but
+neither is shown on a final layout yet. Release 1.1's ECO rounds
 were run by hand with the recipe's commands; `make` then reran the ECO
 stage from the routed database through its loop of rounds, at cae9965 on
 8 threads, and wrote an `eco.odb` identical byte for byte to release
