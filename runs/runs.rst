@@ -98,6 +98,12 @@ sign-off's cell area for routed runs.
 solid colours, the SRAMs in grey and the eng_clk trunk with its tap
 branches in red (``make layout-image``, ``flow/layout_image.py``).
 
+``layout_1_3_routed.png`` shows release 1.3's release build after
+detailed routing, before its ECO rounds, drawn the same way by
+``flow/layout_image.py`` from a DEF that OpenROAD's ``write_def`` wrote
+from ``route/route.odb`` (``make layout-image`` draws only the final
+database).
+
 ``place.png`` shows the placement with the upright store: the register
 band and the descriptor store at the west end, the scoreboard pair at the
 north of the west region, and the four staging banks with their two
