@@ -379,3 +379,18 @@ stopped session ends the stage's run, ``make`` now keeps each finished
 round's database with a copy of the stage's stamp and takes it up on a
 later run with the same stamp (42096b3). The ECO stage was started again
 from its first round at 42096b3.
+
+The second run of the round repaired the same 374 cells, and its first
+route attempt stopped on the same two pins at the start of its third
+iteration (664 and 188 violations after the first two, as before). The
+remedy then took both nets' wires off and started a second attempt,
+which routes the whole die again.
+
+An OpenROAD session that ran the round's repair on 4 threads and wrote
+its database before the detailed route (the same 374 changed cells) was
+read for the cause. No changed cell lies within 3 um of
+``u_window.entry_source[0][136]``; a new hold buffer, ``hold17029``,
+stands in the row below ``u_stage.channel_valid``, 0.32 um east of its
+origin. Both pins are scan pins (SI, SE) of ``SDFHx1``, like the pin of
+pass 2's stop (``runs/first_pass.rst``). The cause inside the router was
+not found.
