@@ -384,7 +384,31 @@ The second run of the round repaired the same 374 cells, and its first
 route attempt stopped on the same two pins at the start of its third
 iteration (664 and 188 violations after the first two, as before). The
 remedy then took both nets' wires off and started a second attempt,
-which routes the whole die again.
+which routes the whole die again. That attempt ran its first two
+iterations (891 violations after 31.5 minutes, 382 after 31.3 more) and
+stopped at the start of its third on two other scan pins:
+
+::
+
+    [ERROR DRT-1231] Pin u_regs.copy_committed_q\[12\]$_SDFFE_PP0P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_complete.entry_record\[23\]\[4\]$_DFFE_PP_/SI does not have access point
+
+Each attempt costs about 65 minutes before the stop, and the pins change
+from one to the next, so the remedy did not converge. The run was stopped
+there, at the start of the third attempt, so that the session could end
+between runs. The ECO stage has no round of release 1.3 to keep.
+
+All four pins are scan pins of ``SDFHx1``, and the stop comes each time at
+the start of the router's third iteration on a routed die. The main
+detailed route, from guides on an unrouted die, never stopped so. The
+sign-off tool's help on closing reports that destroying every wire and
+keeping the guides routed an ECO in 20 minutes on its block, with slack
+within 7 ps. On this die that would cost about as much as the main route
+(114 minutes), once per round, and it has not been tried. Another way is
+to leave the routed layout nothing to repair, by a larger setup and hold
+margin in the global-route repair: the routed layout lost 17.6 ps of
+setup and 5.9 ps of hold at FF against its global-route figures (+10.1
+and +5.0 ps). That has not been tried either.
 
 An OpenROAD session that ran the round's repair on 4 threads and wrote
 its database before the detailed route (the same 374 changed cells) was

@@ -76,6 +76,7 @@ Release 1.3, port buffers    global route    +10.1     0.0       +5.0       0   
 Release 1.3, port buffers    route, stopped  -         -         -          -         -    -             release_1_3.rst
 Release 1.3, reproduction    global route    +10.1     0.0       +5.0       0         -    -             release_1_3.rst
 Release 1.3, release build   detailed route  -7.5      -0.034    -0.9       -         -    -             release_1_3.rst
+Release 1.3, release build   ECO 1, FLW 84   -         -         -          -         -    -             release_1_3.rst
 Release 1.3, release build   ECO 1, stopped  -         -         -          -         -    -             release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 

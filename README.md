@@ -57,9 +57,12 @@ and on global-route parasitics, and the release build is routed: 0
 router violations, eng_clk insertion 333.8 ps and skew 38.9 ps at SS on
 the extracted wires, worst clock pin slew 36.6 ps at TT, no output over
 320 ps, setup -7.5 ps at SS and hold -0.9 ps at FF before the ECO rounds.
-Its first ECO round stopped on a fault of the round's own remedy for
-pins without access points (fixed in 42096b3) and was started again. The
-ECO rounds, views and the sign-off run have not ended yet, so the figures
+Its first ECO round stopped when the router found scan pins without
+an access point (DRT-1231). The round's own remedy then failed on a name
+fault, which is fixed in 42096b3. In the round's second run the remedy's
+second attempt stopped on two other scan pins, so the remedy does not
+converge on this die (`runs/release_1_3.rst`, section 10). The ECO
+rounds, views and the sign-off run have not been made, so the figures
 below are release 1.2's and 1.1's unless a row names release 1.3.
 
 ## 2. Targets and results
