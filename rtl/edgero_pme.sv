@@ -65,6 +65,7 @@ module edgero_pme #(
   logic eng_reset;
   logic cxl_reset;
   logic fab_reset;
+  logic fab_reset_first;
   logic fab_reset_in_eng;
   logic eng_reset_in_fab;
   logic cxl_reset_in_eng;
@@ -73,19 +74,22 @@ module edgero_pme #(
   pme_reset_sync u_eng_reset (
     .clk     (eng_clk),
     .reset_n (eng_rst_n),
-    .reset   (eng_reset)
+    .reset   (eng_reset),
+    .first   ()
   );
 
   pme_reset_sync u_cxl_reset (
     .clk     (cxl_clk),
     .reset_n (cxl_rst_n),
-    .reset   (cxl_reset)
+    .reset   (cxl_reset),
+    .first   ()
   );
 
   pme_reset_sync u_fab_reset (
     .clk     (fab_clk),
     .reset_n (fab_rst_n),
-    .reset   (fab_reset)
+    .reset   (fab_reset),
+    .first   (fab_reset_first)
   );
 
   pme_sync #(.WIDTH(1)) u_fab_reset_in_eng (
@@ -133,6 +137,7 @@ module edgero_pme #(
   logic                  drd_valid;
   logic [45:0]           drd_addr;
   logic [7:0]            drd_tag;
+  logic [3:0]            drd_queue_next;
   logic                  drd_grant;
   logic                  cand_valid;
   logic [39:0]           cand_source;
@@ -229,6 +234,7 @@ module edgero_pme #(
   pme_regs u_regs (
     .fab_clk          (fab_clk),
     .fab_reset        (fab_reset),
+    .fab_reset_first  (fab_reset_first),
     .eng_reset_in_fab (eng_reset_in_fab),
     .clk              (eng_clk),
     .eng_reset        (eng_reset),
@@ -274,6 +280,7 @@ module edgero_pme #(
     .drd_valid        (drd_valid),
     .drd_addr         (drd_addr),
     .drd_tag          (drd_tag),
+    .drd_queue_next   (drd_queue_next),
     .drd_grant        (drd_grant),
     .dret_valid       (dret_valid),
     .dret_tag         (dret_tag),
@@ -301,6 +308,7 @@ module edgero_pme #(
     .drd_valid             (drd_valid),
     .drd_addr              (drd_addr),
     .drd_tag               (drd_tag),
+    .drd_queue_next        (drd_queue_next),
     .drd_grant             (drd_grant),
     .cand_valid            (cand_valid),
     .cand_source           (cand_source),

@@ -44,6 +44,8 @@ module pme_commit_cdc (
 
     logic       any_reset;
     logic       both_resets;
+    logic       lost_clearing;
+    logic       cmt_valid_q;
     logic [2:0] follow_cycles;
     logic       follow;
     logic       output_free;
@@ -66,26 +68,41 @@ module pme_commit_cdc (
     end
 
     assign follow      = both_resets | (follow_cycles != 3'd0);
-    assign output_free = ~cmt_valid | cmt_ready;
+    assign output_free = ~cmt_valid_q | cmt_ready;
 
     // A record withdrawn by cxl_reset counts as lost, and the queue waits
-    // that cycle so the lost count moves by one at most.
-    assign withdraw = cxl_reset & cmt_valid;
-    assign load     = ~any_reset & ~follow & output_free & ~queue_empty;
-    assign discard  = any_reset & ~follow & ~withdraw & ~queue_empty;
+    // that cycle so the lost count moves by one at most. While the count is
+    // being cleared, the queue neither loads nor discards.
+    assign withdraw = cxl_reset & cmt_valid_q;
+    assign load     = ~any_reset & ~follow & ~lost_clearing & output_free & ~queue_empty;
+    assign discard  = any_reset & ~follow & ~lost_clearing & ~withdraw & ~queue_empty;
 
     // ======================================================================
     // Output register
     // ======================================================================
 
+    logic port_reset_q;
+
     // cmt_ready is used unregistered, because the transfer happens in the
     // cycle in which both are high at the pins.
     always_ff @(posedge clk) begin
         if (cxl_reset)
-            cmt_valid <= 1'b0;
+            cmt_valid_q <= 1'b0;
         else if (output_free)
-            cmt_valid <= load;
+            cmt_valid_q <= load;
     end
+
+    // The port valid falls as the reset asserts, before the edge that clears
+    // cmt_valid_q, so a record that this edge counts as withdrawn is never
+    // also taken. A flop of its own keeps the reset tree off the port path.
+    always_ff @(posedge clk or posedge cxl_reset) begin
+        if (cxl_reset)
+            port_reset_q <= 1'b1;
+        else
+            port_reset_q <= 1'b0;
+    end
+
+    assign cmt_valid = cmt_valid_q & ~port_reset_q;
 
     // Output data
     always_ff @(posedge clk) begin
@@ -124,14 +141,46 @@ module pme_commit_cdc (
 
     logic [15:0] lost_count;
     logic [15:0] lost_count_next;
+    logic [15:0] below_top;
+    logic [4:0]  clear_steps;
+    logic        clear_last;
 
     // A binary copy keeps the Gray increment shallow
     assign lost_count_next = lost_count + 16'd1;
 
+    // Bits below the highest set bit of the count
+    always_comb begin
+        below_top[15] = 1'b0;
+        for (int i = 14; i >= 0; i--)
+            below_top[i] = below_top[i + 1] | lost_count[i + 1];
+    end
+
+    // The register block samples the Gray bus through a plain synchronizer,
+    // so a clear takes the highest set Gray bit off at one edge at a time,
+    // and every value on the way down is one that the count has held.
+    // Clearing Gray bit k clears binary bit k and inverts the bits below it.
+    // Sixteen steps always reach zero; the last one loads zero outright so
+    // that an unknown power-up count resolves in simulation.
     always_ff @(posedge clk) begin
-        if (both_resets) begin
+        if (both_resets)
+            clear_steps <= 5'd16;
+        else if (lost_count == '0)
+            clear_steps <= 5'd0;
+        else if (clear_steps != 5'd0)
+            clear_steps <= clear_steps - 5'd1;
+    end
+
+    assign lost_clearing = both_resets | (clear_steps != 5'd0);
+    assign clear_last    = ~both_resets & (clear_steps == 5'd1);
+
+    always_ff @(posedge clk) begin
+        if (clear_last) begin
             lost_count <= '0;
             lost_gray  <= '0;
+        end
+        else if (lost_clearing) begin
+            lost_count <= (lost_count ^ below_top) & below_top;
+            lost_gray  <= lost_gray & below_top;
         end
         else if (discard || withdraw) begin
             lost_count <= lost_count_next;

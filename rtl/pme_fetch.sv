@@ -20,6 +20,7 @@ module pme_fetch (
     output logic         drd_valid,
     output logic [45:0]  drd_addr,
     output logic [7:0]   drd_tag,
+    output logic [3:0]   drd_queue_next,
     input  logic         drd_grant,
 
     // Tag bits 6:1 are always zero on a descriptor read, so only bit 0 is read.
@@ -223,6 +224,9 @@ module pme_fetch (
     end
 
     assign drd_tag = {1'b1, 6'd0, alloc_line};
+
+    // Queue of the address that the next gated edge loads
+    assign drd_queue_next = line_sum[9:6];
 
     // ======================================================================
     // Landing buffer

@@ -5,6 +5,7 @@
 module pme_regs (
   input  logic        fab_clk,
   input  logic        fab_reset,
+  input  logic        fab_reset_first,
   input  logic        eng_reset_in_fab,
   input  logic        clk,
   input  logic        eng_reset,
@@ -98,6 +99,10 @@ module pme_regs (
 
   logic       access;
   logic       legal;
+  logic       taken;
+  logic       taken_legal;
+  logic       taken_write;
+  logic [3:0] taken_index;
   logic       write_q;
   logic [3:0] write_index_q;
   logic       ready_q;
@@ -106,25 +111,43 @@ module pme_regs (
   assign access = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign legal  = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[7:2] <= 6'd9);
 
-  // A write taken while the reset synchronizer is still releasing is held
-  // with its data and performed in the first cycle after the reset, so an
-  // access in the first cycle after fab_rst_n rises is not lost. It is
-  // dropped after two more cycles of reset, longer than the release, so a
-  // write made while fab_rst_n is still low is ignored and the power-up
-  // value of held_q is gone before the reset ends.
-  logic        held_capture;
-  logic        held_q;
-  logic        held_phase_q;
-  logic [1:0]  held_age_q;
-  logic [3:0]  held_index_q;
-  logic [31:0] held_data_q;
-  logic        held_apply;
-  logic [3:0]  apply_index;
-  logic        apply_valid;
-  logic [31:0] write_data;
+  // Address phase held over the release
+  // An address phase sampled while the register block is in reset is kept
+  // until the synchronizer's first stage shows whether fab_rst_n had risen
+  // by that edge. One sampled while it was still low is dropped. A later
+  // one holds HREADYOUT low and is replayed at the first edge outside reset,
+  // as if it were sampled there, with HWDATA held by the wait states.
+  logic       pending_q;
+  logic       pending_legal_q;
+  logic       pending_write_q;
+  logic [3:0] pending_index_q;
+  logic       pending;
+  logic       replay;
 
-  assign held_capture = access & legal & ahb_hwrite & fab_reset;
-  assign held_apply   = held_q & ~fab_reset;
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      pending_q <= access | (pending_q & ~fab_reset_first);
+    end else begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (access & fab_reset) begin
+      pending_legal_q <= legal;
+      pending_write_q <= ahb_hwrite;
+      pending_index_q <= ahb_haddr[5:2];
+    end
+  end
+
+  assign pending = pending_q & ~fab_reset_first;
+  assign replay  = pending & ~fab_reset;
+
+  // Access taken by the data phase
+  assign taken       = access | replay;
+  assign taken_legal = replay ? pending_legal_q : legal;
+  assign taken_write = replay ? pending_write_q : ahb_hwrite;
+  assign taken_index = replay ? pending_index_q : ahb_haddr[5:2];
 
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
@@ -132,49 +155,19 @@ module pme_regs (
       ready_q <= 1'b1;
       error_q <= 1'b0;
     end else begin
-      write_q <= access & legal & ahb_hwrite;
-      ready_q <= ~(access & ~legal);
-      error_q <= (access & ~legal) | ~ready_q;
+      write_q <= taken & taken_legal & taken_write;
+      ready_q <= ~(taken & ~taken_legal);
+      error_q <= (taken & ~taken_legal) | ~ready_q;
     end
   end
 
   always_ff @(posedge fab_clk) begin
-    write_index_q <= ahb_haddr[5:2];
+    write_index_q <= taken_index;
   end
-
-  always_ff @(posedge fab_clk) begin
-    if (held_capture) begin
-      held_age_q <= 2'b00;
-    end else begin
-      held_age_q <= {held_age_q[0], 1'b1};
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    held_q       <= fab_reset & (held_capture | (held_q & ~held_age_q[1]));
-    held_phase_q <= held_capture;
-  end
-
-  always_ff @(posedge fab_clk) begin
-    if (held_capture) begin
-      held_index_q <= ahb_haddr[5:2];
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    if (held_phase_q) begin
-      held_data_q <= ahb_hwdata;
-    end
-  end
-
-  // Write source
-  assign apply_valid = write_q | held_apply;
-  assign apply_index = held_apply ? held_index_q : write_index_q;
-  assign write_data  = (held_apply & ~held_phase_q) ? held_data_q : ahb_hwdata;
 
   // The reset terms hold HREADYOUT high and HRESP low from the moment
   // fab_rst_n falls, before the first fab_clk edge clears the registers.
-  assign ahb_hreadyout = ready_q | fab_reset;
+  assign ahb_hreadyout = (ready_q | fab_reset) & ~pending;
   assign ahb_hresp     = error_q & ~fab_reset;
 
   // ========================================================================
@@ -190,13 +183,16 @@ module pme_regs (
   logic write_start;
   logic write_setting;
 
-  assign write_ctrl      = apply_valid & (apply_index == REG_CTRL);
-  assign write_status    = apply_valid & (apply_index == REG_STATUS);
-  assign write_base_low  = apply_valid & (apply_index == REG_BASE_LOW);
-  assign write_base_high = apply_valid & (apply_index == REG_BASE_HIGH);
-  assign write_size      = apply_valid & (apply_index == REG_SIZE);
-  assign write_producer  = apply_valid & (apply_index == REG_PRODUCER);
-  assign write_start     = apply_valid & (apply_index == REG_START);
+  logic [31:0] write_data;
+
+  assign write_data      = ahb_hwdata;
+  assign write_ctrl      = write_q & (write_index_q == REG_CTRL);
+  assign write_status    = write_q & (write_index_q == REG_STATUS);
+  assign write_base_low  = write_q & (write_index_q == REG_BASE_LOW);
+  assign write_base_high = write_q & (write_index_q == REG_BASE_HIGH);
+  assign write_size      = write_q & (write_index_q == REG_SIZE);
+  assign write_producer  = write_q & (write_index_q == REG_PRODUCER);
+  assign write_start     = write_q & (write_index_q == REG_START);
   assign write_setting   = write_ctrl | write_base_low | write_base_high | write_size | write_producer | write_start;
 
   // ========================================================================
@@ -411,7 +407,11 @@ module pme_regs (
   logic        snap_running_q;
   logic        snap_busy_q;
 
-  assign status_start = ~status_req_q & ~status_ack_sync;
+  // A reset drops the request without waiting for its acknowledgement, and
+  // the register side may still take the snapshot. No new snapshot is
+  // loaded until the reset ends, which is longer than that side's
+  // synchronizer.
+  assign status_start = ~status_req_q & ~status_ack_sync & ~eng_reset & ~fab_reset_in_eng;
 
   always_ff @(posedge clk) begin
     if (eng_reset | fab_reset_in_eng) begin
@@ -513,7 +513,7 @@ module pme_regs (
 
   // Settings are read through their next value, so a read in the data
   // phase of a write returns the written value.
-  assign read_index = ahb_haddr[5:2];
+  assign read_index = taken_index;
 
   always_comb begin
     case (read_index)
@@ -532,7 +532,7 @@ module pme_regs (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (access & legal & ~ahb_hwrite) begin
+    if (taken & taken_legal & ~taken_write) begin
       hrdata_q <= read_value;
     end
   end

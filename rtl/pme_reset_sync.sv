@@ -5,7 +5,8 @@
 module pme_reset_sync (
     input  logic clk,
     input  logic reset_n,
-    output logic reset
+    output logic reset,
+    output logic first
 );
 
     logic [1:0] stages;
@@ -18,5 +19,8 @@ module pme_reset_sync (
     end
 
     assign reset = stages[1];
+
+    // High while reset_n is low and until the first edge after it rises
+    assign first = stages[0];
 
 endmodule

@@ -575,15 +575,31 @@ module pme_stage #(
     drain_entry_wide[ENTRY_BITS-1:0] = drain_entry;
   end
 
+  logic wr_req_valid_q;
+  logic port_reset_q;
+
   always_ff @(posedge gclk) begin
     if (reset) begin
-      mem_wr_req_valid <= 1'b0;
-      slot_release     <= 1'b0;
+      wr_req_valid_q <= 1'b0;
+      slot_release   <= 1'b0;
     end else begin
-      mem_wr_req_valid <= drain_new;
-      slot_release     <= release_now;
+      wr_req_valid_q <= drain_new;
+      slot_release   <= release_now;
     end
   end
+
+  // The port valids fall as the engine reset asserts, before the edge that
+  // clears their registers. A flop of its own keeps the reset tree off the
+  // port paths.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      port_reset_q <= 1'b1;
+    end else begin
+      port_reset_q <= 1'b0;
+    end
+  end
+
+  assign mem_wr_req_valid = wr_req_valid_q & ~port_reset_q;
 
   always_ff @(posedge gclk) begin
     mem_wr_req_addr    <= {wr_lookup_destination, drain_line};
@@ -625,17 +641,20 @@ module pme_stage #(
   // --------------------------------------------------------------------------
 
   logic       drain_data_valid;
+  logic       wr_dat_valid_q;
   logic [1:0] drain_data_bank;
 
   always_ff @(posedge gclk) begin
     if (reset) begin
       drain_data_valid <= 1'b0;
-      mem_wr_dat_valid <= 1'b0;
+      wr_dat_valid_q   <= 1'b0;
     end else begin
       drain_data_valid <= read_valid;
-      mem_wr_dat_valid <= drain_data_valid;
+      wr_dat_valid_q   <= drain_data_valid;
     end
   end
+
+  assign mem_wr_dat_valid = wr_dat_valid_q & ~port_reset_q;
 
   always_ff @(posedge gclk) begin
     drain_data_bank <= read_slot[1:0];

@@ -20,6 +20,7 @@ module pme_window #(
     input  logic                  drd_valid,
     input  logic [45:0]           drd_addr,
     input  logic [7:0]            drd_tag,
+    input  logic [3:0]            drd_queue_next,
     output logic                  drd_grant,
 
     input  logic                  cand_valid,
@@ -346,13 +347,16 @@ module pme_window #(
 
     assign pick_source_queue = pick_source[3:0];
 
+    logic grant_bound_q;
+
+    // A line read issues whenever the waiting descriptor read is not granted,
+    // so a read that waits for a credit stops no other queue. The issue tests
+    // a registered bound of the grant to keep the credit multiplexer off its
+    // path. The bound leaves out the spends of the cycle before, which costs
+    // at most one idle cycle.
     assign drd_grant = running && drd_valid
         && (pick_valid ? credit_level[drd_queue][1] : credit_level[drd_queue][0]);
-    // A waiting descriptor read holds line issue off the port even in a
-    // cycle in which it gets no credit. This keeps the credit multiplexer of
-    // the descriptor's queue off the issue path, at the cost of a cycle per
-    // descriptor line, since the picks always leave its queue a credit.
-    assign rd_issue  = running && pick_valid && slot_avail && !drd_valid;
+    assign rd_issue  = running && pick_valid && slot_avail && !(drd_valid && grant_bound_q);
 
     assign rd_issue_line  = pick_line;
     assign rd_issue_queue = pick_destination_queue;
@@ -361,13 +365,29 @@ module pme_window #(
     // Read request port
     // ======================================================================
 
+    logic rd_req_valid_q;
+    logic port_reset_q;
+
     always_ff @(posedge gclk) begin
         if (reset) begin
-            mem_rd_req_valid <= 1'b0;
+            rd_req_valid_q <= 1'b0;
         end else begin
-            mem_rd_req_valid <= drd_grant || rd_issue;
+            rd_req_valid_q <= drd_grant || rd_issue;
         end
     end
+
+    // The port valid falls as the engine reset asserts, before the edge that
+    // clears its register. A flop of its own keeps the reset tree off the
+    // port path.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            port_reset_q <= 1'b1;
+        end else begin
+            port_reset_q <= 1'b0;
+        end
+    end
+
+    assign mem_rd_req_valid = rd_req_valid_q & ~port_reset_q;
 
     always_ff @(posedge gclk) begin
         if (drd_grant) begin
@@ -379,7 +399,7 @@ module pme_window #(
         end
     end
 
-    assign rd_req_sent = mem_rd_req_valid;
+    assign rd_req_sent = rd_req_valid_q;
 
     // ======================================================================
     // Read credits and destination slot counts
@@ -415,6 +435,16 @@ module pme_window #(
         assign credit_spent[q] = returned ? credit_level[q] : {1'b0, credit_level[q][3:1]};
         assign slot_kept[q]    = slot_count[q] - 5'(slot_release && slot_release_queue == 4'(q));
         assign slot_taken[q]   = slot_kept[q] + 5'd1;
+    end
+
+    // Grant bound of the issue, for both queues that the descriptor read can
+    // hold next, since the fetch region's clock may not load its address
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            grant_bound_q <= 1'b1;
+        end else begin
+            grant_bound_q <= credit_kept[drd_queue][1] || credit_kept[drd_queue_next][1];
+        end
     end
 
     always_ff @(posedge gclk) begin

@@ -77,10 +77,10 @@ module pme_tb_stage_probe (
   input logic         read_valid,
   input logic         drain_exhausts,
   input logic         exhaust_late,
-  input logic         mem_wr_req_valid,
+  input logic         wr_req_valid_q,
   input logic         slot_release,
   input logic         drain_data_valid,
-  input logic         mem_wr_dat_valid
+  input logic         wr_dat_valid_q
 );
 
   // Idle start
@@ -108,10 +108,10 @@ module pme_tb_stage_probe (
       pme_stage.read_valid       = 1'b1;
       pme_stage.drain_exhausts   = 1'b1;
       pme_stage.exhaust_late     = 1'b1;
-      pme_stage.mem_wr_req_valid = 1'b1;
+      pme_stage.wr_req_valid_q   = 1'b1;
       pme_stage.slot_release     = 1'b1;
       pme_stage.drain_data_valid = 1'b1;
-      pme_stage.mem_wr_dat_valid = 1'b1;
+      pme_stage.wr_dat_valid_q   = 1'b1;
 
       #0.05;
       if (stage_busy)
@@ -147,10 +147,10 @@ module pme_tb_stage_probe (
     if (read_valid)          names = {names, " read_valid"};
     if (drain_exhausts)      names = {names, " drain_exhausts"};
     if (exhaust_late)        names = {names, " exhaust_late"};
-    if (mem_wr_req_valid)    names = {names, " mem_wr_req_valid"};
+    if (wr_req_valid_q)      names = {names, " wr_req_valid_q"};
     if (slot_release)        names = {names, " slot_release"};
     if (drain_data_valid)    names = {names, " drain_data_valid"};
-    if (mem_wr_dat_valid)    names = {names, " mem_wr_dat_valid"};
+    if (wr_dat_valid_q)      names = {names, " wr_dat_valid_q"};
     return names;
   endfunction
 
