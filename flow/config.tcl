@@ -192,11 +192,14 @@ set trunk_layers      {M6 M7}
 
 set route_end_iter    64
 
-# Repair on global-route parasitics: setup margin in ps, slew and
-# capacitance margins in percent of the limits. Pass 3 left slews up to
-# 0.378 ns against 0.32 after extraction on nets that met the limit on
-# global-route parasitics.
-set route_setup_margin 10
+# Repair on global-route parasitics: setup and hold margins in ps, slew
+# and capacitance margins in percent of the limits. Pass 3 left slews up
+# to 0.378 ns against 0.32 after extraction on nets that met the limit on
+# global-route parasitics. Release 1.3's routed wires took 17.6 ps of setup
+# and 5.9 ps of hold off its global-route figures, and an ECO round on the
+# routed die costs a full detailed route, so the margins cover that loss.
+set route_setup_margin 25
+set route_hold_margin  12
 set route_slew_margin  20
 set route_cap_margin   10
 
@@ -205,7 +208,7 @@ set route_cap_margin   10
 set eco_setup_margin   0
 set eco_hold_margin    10
 set eco_buffer_percent 2
-set eco_route_attempts 4
+set eco_route_attempts 2
 
 # ==========================================================================
 # Final

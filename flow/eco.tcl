@@ -294,11 +294,12 @@ proc repair_round {round spef} {
 # ==========================================================================
 
 # The router can stop on a pin without access point (DRT-1231), on a net
-# that the repair did not touch. Every net that the attempt's log names so
-# loses its wires as well, and the router runs again. The log prints an
-# instance's name as the database holds it, with the backslashes before
-# its brackets: release 1.3's first round stopped on two such pins, and
-# FLW 84 when the backslashes were taken off.
+# that the repair did not touch. The log prints an instance's name as the
+# database holds it, with the backslashes before its brackets. Rerouting
+# only the nets that it names did not converge on release 1.3's die (each
+# attempt stopped on other scan pins), so after such a stop every signal
+# wire but the clock nets' goes, and the router starts again from the
+# guides, as the main route does.
 proc access_point_nets {log} {
     set handle [open $log]
     set text [read $handle]
@@ -319,7 +320,7 @@ proc access_point_nets {log} {
         set net [$iterm getNet]
         if {$net ni $nets} {
             lappend nets $net
-            note "  %-30s %s/%s, net %s" "no access point, rerouted" [$inst getName] $pin_name [$net getName]
+            note "  %-30s %s/%s, net %s" "no access point" [$inst getName] $pin_name [$net getName]
         }
     }
     return $nets
@@ -337,11 +338,13 @@ proc detailed_route_round {round} {
         if {![llength $nets] || $attempt >= $eco_route_attempts} {
             utl::error FLW 83 "the ECO route stopped ($message), see $log"
         }
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
+        note "  %-30s %9d" "signal nets routed again" $cleared
     }
     note "  %-30s %9d" "router violations" [detailed_route_num_drvs]
 }

@@ -163,12 +163,11 @@ timing_line "after repair_design"
 repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $repair_buffer_percent
 timing_line "after setup repair"
 
-# Hold is repaired to the tree stage's margin. Every hold buffer reroutes
-# its nets here, and a margin of 25 ps gave 5,704 endpoints whose repair
-# did not end; at the tree stage the same margin ran out of buffers
-# (RSZ-0060, about 7,000). The ECO round repairs the rest on extracted
-# parasitics.
-repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin_ps \
+# Every hold buffer reroutes its nets here, and a margin of 25 ps gave
+# 5,704 endpoints whose repair did not end; at the tree stage the same
+# margin ran out of buffers (RSZ-0060, about 7,000). The ECO round repairs
+# the rest on extracted parasitics.
+repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
     -max_buffer_percent $repair_buffer_percent
 timing_line "after hold repair"
 route_globally -start_incremental
