@@ -80,13 +80,27 @@ reason = "HTRANS bit 0 only tells SEQ from NONSEQ, and both start a transfer ali
 
 [[allow]]
 what   = "unread_input"
-names  = ["mem_wr_ack_tag[15]", "mem_wr_ack_tag[14]", "mem_wr_ack_tag[13]", "mem_wr_ack_tag[12]", "mem_wr_ack_tag[11]"]
-reason = "a write tag holds the window entry and line number in its low bits, and bits 15:12 are zero by the interface"
+names  = ["mem_wr_ack_tag[15]", "mem_wr_ack_tag[14]", "mem_wr_ack_tag[13]", "mem_wr_ack_tag[12]"]
+reason = "bits 15:12 of a write tag are zero by the interface"
 
 [[allow]]
 what   = "constant_output"
-names  = ["mem_wr_req_tag[15]", "mem_wr_req_tag[14]", "mem_wr_req_tag[13]", "mem_wr_req_tag[12]", "mem_wr_req_tag[11]"]
-reason = "a write tag holds the window entry and line number in its low bits, and bits 15:12 are zero by the interface"
+names  = ["mem_wr_req_tag[15]", "mem_wr_req_tag[14]", "mem_wr_req_tag[13]", "mem_wr_req_tag[12]"]
+reason = "bits 15:12 of a write tag are zero by the interface"
+
+# Bit 11 is the top bit of the tag's six-bit entry field. The entry takes
+# ENTRY_BITS of it, 5 at the 24 window entries signed off here, so the bit
+# is constant and unread. With more than 32 entries it carries the entry's
+# top bit, and these two allows must go.
+[[allow]]
+what   = "unread_input"
+names  = ["mem_wr_ack_tag[11]"]
+reason = "the window entry is 5 bits wide at 24 entries, so tag bit 11 above it is always zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_wr_req_tag[11]"]
+reason = "the window entry is 5 bits wide at 24 entries, so tag bit 11 above it is always zero"
 
 [[crossing]]
 scheme = "reset"
