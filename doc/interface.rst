@@ -305,8 +305,12 @@ cleared by writing 1.
 
 ``COMMITTED`` counts the commit records handed to the commit channel's
 queue, including any that a later reset discards. ``LOST`` counts the records
-that were discarded. The number of records sent on ``cmt_*`` is
-``COMMITTED - LOST`` since the last time both were zero.
+that were discarded. An engine reset alone clears ``COMMITTED`` but not
+``LOST``, so the records of the current run sent on ``cmt_*`` are
+``COMMITTED`` minus the rise of ``LOST`` since ``STATUS.ENG_IN_RESET`` last
+returned to 0. A record that the engine reset left presented (section 6.2)
+belongs to the earlier run. If ``cxl_rst_n`` withdraws it, it is counted in
+``LOST`` and must be left out of that rise.
 
 5. Ordering rules
 =================
@@ -423,16 +427,20 @@ and their latches, and at least two edges of every gated clock.
 ``eng_rst_n`` aborts every move. Fetched descriptors, window entries, staged
 lines, credits and scoreboard state are discarded, and the credits return
 to 4 per queue. Commit records still in the commit queue are discarded and
-counted in ``LOST``, except one that ``cmt_valid`` already presents, which
-stays until ``cmt_ready`` takes it. ``COMMITTED`` and ``CONSUMER`` read 0
-after the next copy. The fabric discards its own state with the same reset.
+counted in ``LOST``, except those that ``cmt_valid`` presents within 3
+``cxl_clk`` cycles after ``eng_rst_n`` falls, which stay until ``cmt_ready``
+takes them. ``COMMITTED`` and ``CONSUMER`` read 0 after the next copy. The fabric discards its own state with the same reset.
 
 The engine does not resume by itself. The register block clears
 ``CTRL.ENABLE``, sets ``STATUS.ENG_RESET_SEEN`` and forwards every other
-setting again after the reset. No move starts until software writes
-``START`` (normally with the ring index after the last commit that it has
-received) and then sets ``CTRL.ENABLE``. A write made during the reset is
-held and forwarded after it.
+setting again after the reset. A write made during the reset is held and
+forwarded after it. No move starts until software writes ``START`` and then
+sets ``CTRL.ENABLE``.
+
+To resume, software writes again, in ring order from ``START``, every
+descriptor whose commit record it has not received. Pages whose records the
+reset discarded (counted in ``LOST``) were moved, so moving them again can
+change data that other pages read.
 
 6.3 Commit channel reset alone
 ------------------------------
@@ -448,5 +456,6 @@ stay in the engine and are sent after it. The engine keeps running.
 forwarded, so the engine keeps its last settings, including its running
 state, its fetch index and its producer index, and keeps moving pages.
 Software then reads ``STATUS.RUNNING`` and ``CONSUMER`` and writes
-``PRODUCER``, which continues from the engine's own value. A write of
+``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_SIZE`` and ``PRODUCER``, which
+continues from the engine's own value. A write of
 ``CTRL.ENABLE`` while the engine runs does not reload ``START``.
