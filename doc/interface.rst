@@ -103,6 +103,9 @@ Port                       Dir    Width    Function
 ``mem_rd_ret_data``        in     256      beat data
 =========================  =====  =======  ====================================================
 
+Byte ``k`` of a beat is on data bits ``8k+7:8k``, in read return data and
+write data (section 3.3) alike.
+
 The rules of the read port are these.
 
 * After ``eng_rst_n`` is released the engine holds 4 read credits for each of
@@ -243,8 +246,12 @@ The read-write registers are settings. A read of a setting returns the value
 last written over AHB, or its reset value. ``CONSUMER``, ``COMMITTED``,
 ``LOST``, ``BUSY`` and ``RUNNING`` are copies of engine state (section 4.4).
 Their reset values hold after power-up; ``fab_rst_n`` alone leaves them at the
-engine's values. ``STATUS`` reads 0x2 after power-up, because the engine
-reset is seen together with the register reset.
+engine's values.
+
+After power-up, once the settings have been forwarded (``FORWARD_PENDING``
+0), ``STATUS`` reads 0x2 if ``eng_rst_n`` rises at least one ``fab_clk``
+cycle after ``fab_rst_n``. If it rises earlier, ``ENG_RESET_SEEN`` may read
+0. ``fab_rst_n`` alone clears ``ENG_RESET_SEEN``.
 
 4.2 Ring
 --------
@@ -269,7 +276,8 @@ going from 0 to 1 makes the engine wait until it holds no fetched descriptor
 and no descriptor read is outstanding, then load its fetch index and
 ``CONSUMER`` from ``START`` and start running. ``STATUS.RUNNING`` is then 1.
 ``CTRL.ENABLE`` going from 1 to 0 stops fetching. Descriptors that were
-already fetched are still admitted and moved, and their pages are committed.
+already fetched, or that a descriptor read outstanding at the disable
+returns, are still admitted and moved, and their pages are committed.
 A write of ``START`` while the engine runs has no effect until the next
 enable.
 
@@ -280,24 +288,35 @@ Settings are held in the register block and forwarded to the engine one at a
 time, each written setting once, the latest value of each. Pending settings
 are forwarded in the order ``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_SIZE``,
 ``PRODUCER``, ``START`` and ``CTRL`` last, so that an enable written after
-the ring settings never overtakes them. A disable and an enable that are both
-written before ``CTRL`` is forwarded reach the engine as the enable alone, so
-software waits for ``FORWARD_PENDING`` to clear between them. ``STATUS.FORWARD_PENDING`` is 1 while a written setting has
-not yet been taken by the engine. With nothing else pending, a write takes
-effect in the engine within 16 ``fab_clk`` cycles. AHB accesses never wait
-on the engine.
+the ring settings never overtakes them. A setting is forwarded only while no
+setting ahead of it in this order is pending, and each forward takes at most
+16 ``fab_clk`` cycles. Settings that software keeps rewriting therefore hold
+back every setting after them, ``CTRL`` included. A disable and an enable
+that are both written before ``CTRL`` is forwarded reach the engine as the
+enable alone, so software waits for ``FORWARD_PENDING`` to clear between
+them. ``STATUS.FORWARD_PENDING`` is 1 while a written setting has not yet
+been taken by the engine. AHB accesses never wait on the engine.
+
+With nothing else pending, a write takes effect in the engine and
+``FORWARD_PENDING`` clears within 16 ``fab_clk`` cycles. With nothing
+fetched and a read credit held for the queue of the first descriptor line,
+the first descriptor read is requested within 16 ``fab_clk`` plus 16
+``eng_clk`` cycles after a ``PRODUCER`` write or an enable that leaves a
+descriptor pending.
 
 The engine state in ``CONSUMER``, ``COMMITTED``, ``LOST``, ``BUSY`` and
 ``RUNNING`` is copied into the register block continuously. A read returns a
 value that the engine held at some time in the 32 ``fab_clk`` cycles before
-the read. ``BUSY`` is 1 while any descriptor is fetched and not committed,
-a descriptor read, line read or line write is outstanding, a read or write
+the read. ``BUSY`` is 1 while a start is pending (from the enable until
+``START`` is loaded), any descriptor is fetched and not committed, a
+descriptor read, line read or line write is outstanding, a read or write
 credit has not yet returned, or a commit record waits in the commit queue
 for ``cmt_ready``. A record already presented on ``cmt_valid`` has left the
 queue and does not hold ``BUSY``.
 
-``STATUS.ENG_IN_RESET`` is ``eng_rst_n`` inverted, synchronized to
-``fab_clk``. ``STATUS.ENG_RESET_SEEN`` is set while ``ENG_IN_RESET`` is 1 and
+``STATUS.ENG_IN_RESET`` is ``eng_rst_n`` inverted and synchronized to
+``fab_clk``, so it follows ``eng_rst_n`` within 4 ``fab_clk`` cycles.
+``STATUS.ENG_RESET_SEEN`` is set while ``ENG_IN_RESET`` is 1 and
 cleared by writing 1.
 
 4.5 Commit order and counts
@@ -356,7 +375,10 @@ cycle
 A credit returned after the last                It is accepted; the credit count returns to 4.
 acknowledgement of an idle engine
 Beats of several lines interleaved              Every beat is accepted in the cycle it arrives.
-An AHB write and a status read in one cycle     The read returns the copy held before the cycle.
+A read addressed in the data phase of a write   The copies (``CONSUMER``, ``COMMITTED``, ``LOST``, ``BUSY``,
+                                                ``RUNNING``) are those held before the cycle. Every other
+                                                field shows the write (``ENG_RESET_SEEN`` cleared,
+                                                ``FORWARD_PENDING`` 1 after a setting write).
 An AHB write to a setting being forwarded       The new value is forwarded after the current one.
 Two AHB writes to one setting before            Only the latest value is forwarded.
 forwarding
@@ -384,7 +406,8 @@ the following.
 Each queue then moves one line read and one line write per 16 cycles, so
 eight queues exactly match the engine's rate. The engine also keeps at most
 16 staging slots for lines bound to one destination queue, so that a few busy
-destinations cannot fill the staging store.
+destinations cannot fill the staging store. A line holds a slot of its
+destination queue from its read request to its write request.
 
 5.4 Commit latency
 ------------------
@@ -421,6 +444,10 @@ The length covers the two-stage synchronizers in every clock domain that a
 reset reaches (8 ``fab_clk`` cycles for the slowest), the clock gate enables
 and their latches, and at least two edges of every gated clock.
 
+Resets that overlap act as each alone, except that ``eng_rst_n`` and
+``cxl_rst_n`` low together for at least 3 ``cxl_clk`` cycles also clear
+``LOST``. A shorter overlap may clear it.
+
 6.2 Engine reset alone
 ----------------------
 
@@ -429,12 +456,14 @@ lines, credits and scoreboard state are discarded, and the credits return
 to 4 per queue. Commit records still in the commit queue are discarded and
 counted in ``LOST``, except those that ``cmt_valid`` presents within 3
 ``cxl_clk`` cycles after ``eng_rst_n`` falls, which stay until ``cmt_ready``
-takes them. ``COMMITTED`` and ``CONSUMER`` read 0 after the next copy. The fabric discards its own state with the same reset.
+takes them. ``COMMITTED`` and ``CONSUMER`` read 0 after the next copy. The
+fabric discards its own state with the same reset.
 
 The engine does not resume by itself. The register block clears
-``CTRL.ENABLE``, sets ``STATUS.ENG_RESET_SEEN`` and forwards every other
-setting again after the reset. A write made during the reset is held and
-forwarded after it. No move starts until software writes ``START`` and then
+``CTRL.ENABLE`` in the ``fab_clk`` cycle in which ``STATUS.ENG_IN_RESET``
+rises, sets ``STATUS.ENG_RESET_SEEN`` and forwards every other setting again
+after the reset. A write made from that cycle on is held and forwarded after
+the reset. No move starts until software writes ``START`` and then
 sets ``CTRL.ENABLE``.
 
 To resume, software writes again, in ring order from ``START``, every
