@@ -463,8 +463,8 @@ The engine does not resume by itself. The register block clears
 ``CTRL.ENABLE`` in the ``fab_clk`` cycle in which ``STATUS.ENG_IN_RESET``
 rises, sets ``STATUS.ENG_RESET_SEEN`` and forwards every other setting again
 after the reset. A write made from that cycle on is held and forwarded after
-the reset. No move starts until software writes ``START`` and then
-sets ``CTRL.ENABLE``.
+the reset. No move starts until software writes ``START`` and then sets
+``CTRL.ENABLE``.
 
 To resume, software writes again, in ring order from ``START``, every
 descriptor whose commit record it has not received. Pages whose records the
@@ -486,5 +486,5 @@ forwarded, so the engine keeps its last settings, including its running
 state, its fetch index and its producer index, and keeps moving pages.
 Software then reads ``STATUS.RUNNING`` and ``CONSUMER`` and writes
 ``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_SIZE`` and ``PRODUCER``, which
-continues from the engine's own value. A write of
-``CTRL.ENABLE`` while the engine runs does not reload ``START``.
+continues from the engine's own value. A write of ``CTRL.ENABLE`` while the
+engine runs does not reload ``START``.
