@@ -391,8 +391,10 @@ Writes to several settings                      Forwarded one at a time, ``CTRL`
 With enough independent pages spread over eight bank queues, the engine
 reads one beat and writes one beat in every cycle, which is one page per 128
 cycles plus scheduling. The design target is 131 ``eng_clk`` cycles per
-page in steady state. The memory fabric model that this figure assumes is
-the following.
+page in steady state. The target holds when the destination queues rotate
+with the source queues. A batch that sends four consecutive pages to each
+destination queue in turn takes up to 134 cycles a page at 24 entries. The
+memory fabric model that these figures assume is the following.
 
 * Each bank queue holds up to 4 reads and 4 writes. It starts one read every
   16 cycles at most, and returns the read credit when the read starts.
