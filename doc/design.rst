@@ -111,9 +111,12 @@ The window issues at most one line read a cycle, from the oldest active entry
 that has lines left, whose source bank queue holds a read credit and whose
 destination bank queue holds fewer than 16 staging slots, while staging
 offers a free slot. The pick is registered, and the address multiplexer
-feeds the read request port register in the next cycle. A descriptor read
-takes the port first, and line issue pauses in every cycle in which one
-waits. Picks leave each queue one credit for a descriptor read, so the
+feeds the read request port register in the next cycle. A granted
+descriptor read takes the port first. Line issue pauses when a waiting
+descriptor read's queue held two credits at the end of the previous cycle,
+a registered bound of the grant that keeps the credit multiplexer off the
+issue path, so a descriptor read that waits for a credit holds up no other
+queue. Picks leave each queue one credit for a descriptor read, so the
 pause is a cycle per descriptor line. Read credits are held per queue as a
 four-bit thermometer code, so every credit test is one flop, and the next
 free entry is kept in a register computed from the next cycle's valid bits,
@@ -196,6 +199,15 @@ continuously. One handshake round trip takes at most 11 ``fab_clk`` cycles,
 so a write reaches the engine within 7 and a status read is at most 16
 cycles old, against the 16 and 32 that the interface specification states.
 
+An AHB address phase sampled while the register block is in reset is kept
+with its address, direction and legality. If the first stage of the
+``fab_rst_n`` synchronizer shows that ``fab_rst_n`` had risen by that edge,
+``HREADYOUT`` is held low and the access is replayed at the first edge
+outside reset, as if it were sampled there. A write then takes ``HWDATA``,
+which the wait states hold. Otherwise the access is dropped. An access in
+the two release edges therefore completes after one or two wait states, and
+an illegal one gets the ERROR response.
+
 3. Memories
 ===========
 
@@ -269,9 +281,13 @@ The specification rounds this up to 20 ns for every reset.
 
 Crossings use three schemes. Register writes and status reads cross between
 ``fab_clk`` and ``eng_clk`` by a four-phase request and acknowledge with held
-data, both ends cleared by a reset of either side. Commits cross from
-``eng_clk`` to ``cxl_clk`` by the eight-entry queue with Gray pointers. The
-lost-commit count crosses from ``cxl_clk`` to ``fab_clk`` as a Gray code.
+data, both ends cleared by a reset of either side. A reset drops the status
+request without its acknowledgement, so the engine side loads no new status
+snapshot until its resets end, by which time the register side has long
+seen the request fall. Commits cross from ``eng_clk`` to ``cxl_clk`` by the
+eight-entry queue with Gray pointers. The lost-commit count crosses from
+``cxl_clk`` to ``fab_clk`` as a Gray code. It changes by one bit at an edge
+when it counts and when it is cleared, one Gray bit an edge.
 Every crossing and every reset input is bounded by ``set_max_delay
 -ignore_clock_latency`` of at most 889 ps, with the hold check removed. No
 clock group is declared.

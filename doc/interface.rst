@@ -429,6 +429,7 @@ Each reset is asserted asynchronously and may be asserted in any cycle of
 its own or another clock. All three clocks run while any reset is asserted.
 No port accepts a transfer while the logic behind it is in reset, and no
 output changes as a result of an input that arrives during that reset.
+Every valid output is low from the moment its reset is asserted.
 
 At power-up all three resets are asserted together, and each must stay low
 for at least its minimum length after every clock runs.

@@ -44,7 +44,15 @@ without a ready, Gray pointers, synchronizers) use ``clk``; all others use
 ``pme_reset_sync`` turns each raw reset into an active-high reset of its own
 domain (``eng_reset``, ``cxl_reset``, ``fab_reset``) that asserts
 asynchronously and releases after two edges. Every other register uses it as
-a synchronous reset.
+a synchronous reset, except one flop in each unit that drives port valids
+(``port_reset_q`` in ``pme_window``, ``pme_stage`` and ``pme_commit_cdc``).
+That flop is set asynchronously by the reset and cleared at the first edge
+after it, and it masks the unit's valid outputs, so no valid stands at an
+edge while the reset is asserted. The register block also reads the fab
+synchronizer's first stage (``fab_reset_first``), which is high from the
+fall of ``fab_rst_n`` to the first edge after its rise, to tell an AHB
+address phase sampled while ``fab_rst_n`` was low from one sampled during
+the release.
 
 A raw reset of another domain enters a domain through ``pme_sync`` sampling
 the inverted raw pin, so both its assertion and its release are synchronous
@@ -183,11 +191,17 @@ The read side discards entries one per cycle while it sees ``cxl_reset`` or
 ``eng_reset_in_cxl`` is seen, which completes its handshake first. The
 write pointer is cleared only after its side has seen both resets for 7
 ``eng_clk`` cycles. The read pointer follows the synchronized write pointer
-while its side sees both resets and for 7 ``cxl_clk`` cycles after, and the
-lost count is cleared with it. A pointer therefore never jumps while the
-other side is running, even when the two resets overlap only briefly. The
-7-cycle margins cover a synchronizer delay of up to 3 cycles on either side.
-A record withdrawn by ``cxl_reset`` counts as lost.
+while its side sees both resets and for 7 ``cxl_clk`` cycles after. A
+pointer therefore never jumps while the other side is running, even when the
+two resets overlap only briefly. The 7-cycle margins cover a synchronizer
+delay of up to 3 cycles on either side. A record withdrawn by ``cxl_reset``
+counts as lost.
+
+The lost count is cleared from the first cycle in which both resets are
+seen, by taking its highest set Gray bit off at one edge at a time, so
+``lost_gray`` never changes by more than one bit at an edge. The clear ends
+when the count is zero, at most 16 cycles after both resets were last seen,
+and the read side neither loads nor discards until then.
 
 4. Region busy terms
 ====================
