@@ -142,29 +142,38 @@ module pme_commit_cdc (
     logic [15:0] lost_count;
     logic [15:0] lost_count_next;
     logic [15:0] below_top;
+    logic [15:0] gray_cleared;
+    logic [15:0] count_cleared;
     logic [4:0]  clear_steps;
     logic        clear_last;
 
     // A binary copy keeps the Gray increment shallow
     assign lost_count_next = lost_count + 16'd1;
 
-    // Bits below the highest set bit of the count
+    // The register block samples the Gray bus through a plain synchronizer,
+    // so a clear takes the highest set Gray bit off at one edge at a time,
+    // and every value on the way down is one that the count has held. The
+    // binary copy is decoded from each step. Sixteen steps reach zero from
+    // any start; the last one loads zero outright so that an unknown
+    // power-up count resolves in simulation.
     always_comb begin
         below_top[15] = 1'b0;
         for (int i = 14; i >= 0; i--)
-            below_top[i] = below_top[i + 1] | lost_count[i + 1];
+            below_top[i] = below_top[i + 1] | lost_gray[i + 1];
     end
 
-    // The register block samples the Gray bus through a plain synchronizer,
-    // so a clear takes the highest set Gray bit off at one edge at a time,
-    // and every value on the way down is one that the count has held.
-    // Clearing Gray bit k clears binary bit k and inverts the bits below it.
-    // Sixteen steps always reach zero; the last one loads zero outright so
-    // that an unknown power-up count resolves in simulation.
+    assign gray_cleared = lost_gray & below_top;
+
+    always_comb begin
+        count_cleared[15] = gray_cleared[15];
+        for (int i = 14; i >= 0; i--)
+            count_cleared[i] = count_cleared[i + 1] ^ gray_cleared[i];
+    end
+
     always_ff @(posedge clk) begin
         if (both_resets)
             clear_steps <= 5'd16;
-        else if (lost_count == '0)
+        else if (lost_gray == '0)
             clear_steps <= 5'd0;
         else if (clear_steps != 5'd0)
             clear_steps <= clear_steps - 5'd1;
@@ -179,8 +188,8 @@ module pme_commit_cdc (
             lost_gray  <= '0;
         end
         else if (lost_clearing) begin
-            lost_count <= (lost_count ^ below_top) & below_top;
-            lost_gray  <= lost_gray & below_top;
+            lost_count <= count_cleared;
+            lost_gray  <= gray_cleared;
         end
         else if (discard || withdraw) begin
             lost_count <= lost_count_next;
