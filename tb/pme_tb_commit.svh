@@ -11,9 +11,12 @@
   logic ready_drive      = 1'b0;
   bit   junk_ready_active = 1'b0;
   logic junk_ready       = 1'b0;
+  bit   ready_in_reset   = 1'b0;
 
-  // The controller shares cxl_rst_n, so it never takes a record during it
-  assign cmt_ready = cxl_rst_n ? ready_drive : (junk_ready_active & junk_ready);
+  // The controller shares cxl_rst_n, so cmt_ready is junk during it. A
+  // controller whose own reset lags can still raise it, which ready_in_reset
+  // models.
+  assign cmt_ready = cxl_rst_n ? ready_drive : (ready_in_reset | (junk_ready_active & junk_ready));
 
   // ========================================================================
   // State
@@ -90,8 +93,15 @@
   // ========================================================================
   always @(posedge cxl_clk) begin
     if (!cxl_rst_n) begin
-      if (power_up_done && cxl_reset_edges >= 1 && cmt_valid)
-        fail("cmt_valid during cxl reset");
+      if (cmt_valid)
+        fail($sformatf("cmt_valid at edge %0d of a cxl reset, cmt_ready %b", cxl_reset_edges + 1, cmt_ready));
+
+      // A record that stands with cmt_ready is taken, so it counts as sent
+      if (cmt_valid && cmt_ready) begin
+        if (!commit_previous_valid || commit_previous_ready)
+          commit_presented(cmt_data);
+        commit_received(cmt_data);
+      end
       commit_previous_valid = 1'b0;
     end else begin
       if (commit_previous_valid && !commit_previous_ready && !cxl_reset_between) begin

@@ -130,6 +130,7 @@
 
   int      fabric_epoch          = 0;
   realtime descriptor_read_time  = 0.0;
+  realtime write_request_time    = -1.0;
   longint  descriptor_done_cycle = 0;
 
   // ========================================================================
@@ -313,6 +314,7 @@
     staged_lines[queue]--;
     staged_total--;
 
+    write_request_time = $realtime;
     if (beat_next[13])
       fail("write request in the cycle after a write request: data beats overlap");
     beat_next  = {1'b1, tag[11:0], 1'b0};
@@ -663,10 +665,14 @@
     junk_wr_ack_tag   <= 16'(random32());
 
     if (!eng_rst_n) begin
-      // The engine may still show one registered transfer at the first two edges
-      if (power_up_done && eng_reset_edges >= 2 &&
-          (mem_rd_req_valid || mem_wr_req_valid || mem_wr_dat_valid))
-        fail("memory port transfer during eng reset");
+      if (mem_rd_req_valid || mem_wr_req_valid || mem_wr_dat_valid) begin
+        string names;
+        names = "";
+        if (mem_rd_req_valid) names = {names, " mem_rd_req_valid"};
+        if (mem_wr_req_valid) names = {names, " mem_wr_req_valid"};
+        if (mem_wr_dat_valid) names = {names, " mem_wr_dat_valid"};
+        fail($sformatf("memory port valid at edge %0d of an eng reset:%s", eng_reset_edges + 1, names));
+      end
       if (eng_reset_edges == 0)
         fabric_clear();
       fabric_drive_idle();

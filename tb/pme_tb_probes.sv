@@ -172,8 +172,32 @@ module pme_tb_stage_probe (
 endmodule
 
 // ==========================================================================
+// Commit channel: LOST Gray bus
+// ==========================================================================
+module pme_tb_commit_probe (
+  input logic        clk,
+  input logic [15:0] lost_gray
+);
+
+  // The register block samples the bus through a plain synchronizer, also
+  // while eng_rst_n and cxl_rst_n are low, so no reset disables this check.
+  logic [15:0] lost_gray_before;
+  bit          sampled = 1'b0;
+
+  always @(posedge clk) begin
+    if (sampled && $countones(lost_gray ^ lost_gray_before) > 1)
+      edgero_pme_tb.fail($sformatf("lost_gray moved %0d bits in one cxl_clk cycle, from %h to %h",
+                                   $countones(lost_gray ^ lost_gray_before), lost_gray_before, lost_gray));
+    lost_gray_before = lost_gray;
+    sampled          = 1'b1;
+  end
+
+endmodule
+
+// ==========================================================================
 // Binds
 // ==========================================================================
-bind pme_regs   pme_tb_regs_probe   u_probe (.*);
-bind pme_window pme_tb_window_probe u_probe (.*);
-bind pme_stage  pme_tb_stage_probe  u_probe (.*);
+bind pme_regs       pme_tb_regs_probe   u_probe (.*);
+bind pme_window     pme_tb_window_probe u_probe (.*);
+bind pme_stage      pme_tb_stage_probe  u_probe (.*);
+bind pme_commit_cdc pme_tb_commit_probe u_probe (.*);

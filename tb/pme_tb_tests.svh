@@ -1060,6 +1060,88 @@
       fail($sformatf("only %0d of 20 finished pages were sent after the channel reset",
                      records_received - received_before));
 
+    note("eng and cxl resets together");
+    // LOST is first brought to a count whose Gray code has two or more bits
+    // set, so that clearing it in one step would move several bus bits
+    fab_cycles(40);
+    read_counts(committed_before, lost_before);
+    for (int round = 0; round < 4 && $countones(16'(lost_before) ^ (16'(lost_before) >> 1)) < 2; round++)
+      withdraw_record(lost_before);
+    if ($countones(16'(lost_before) ^ (16'(lost_before) >> 1)) < 2)
+      fail($sformatf("LOST reads %0d before the eng and cxl resets, whose Gray code has one bit set",
+                     lost_before));
+    note($sformatf("LOST reads %0d before the eng and cxl resets", lost_before));
+    reset_pulse(1'b1, 1'b1, 1'b0);
+    expect_quiet = 1'b1;
+    restart_engine(model.moves.size(), model.moves.size() - 1);
+
+    note("cxl reset as cmt_ready rises");
+    // A record waits with cmt_ready low. Between two cxl_clk edges cxl_rst_n
+    // falls and cmt_ready rises, so the record must neither transfer at the
+    // next edge nor count as both sent and lost.
+    fab_cycles(40);
+    read_counts(committed_before, lost_before);
+    received_before = records_received;
+    ready_hold_low = 1'b1;
+    first = model.moves.size();
+    for (int index = 0; index < 3; index++)
+      void'(submit(new_page(random_range(0, 15)), new_page(random_range(0, 15))));
+    last = model.moves.size() - 1;
+    producer_write(ring_next);
+    for (int move = first; move <= last; move++)
+      wait_done(move, 20000.0);
+    cxl_cycles(20);
+    if (!cmt_valid)
+      fail("no commit record presented while cmt_ready is held low");
+    begin
+      realtime start_time;
+      @(posedge cxl_clk);
+      #(real'(random_range(100, 400)) / 1000.0);
+      start_time = $realtime;
+      cxl_rst_n = 1'b0;
+      #(real'(random_range(50, 400)) / 1000.0);
+      ready_in_reset = 1'b1;
+      delay_until(start_time + 20.0);
+      ready_in_reset = 1'b0;
+      cxl_rst_n = 1'b1;
+    end
+    ready_hold_low = 1'b0;
+    wait_engine_idle_with_records(first, last);
+    read_counts(committed_after, lost_after);
+    check_channel_reset(first, last, committed_after - committed_before,
+                        16'(lost_after - lost_before), records_received - received_before);
+
+    note("eng resets at random points of traffic");
+    // Rounds 0 and 2 drop eng_rst_n between a write request and its first data beat
+    fab_cycles(40);
+    first = model.moves.size();
+    for (int index = 0; index < 40; index++)
+      void'(submit(new_page(random_range(0, 15)), new_page(random_range(0, 15))));
+    last = model.moves.size() - 1;
+    producer_write(ring_next);
+    for (int round = 0; round < 4; round++) begin
+      eng_cycles(random_range(200, 800));
+      if (round % 2 == 0) begin
+        realtime seen;
+        longint  limit;
+        seen  = write_request_time;
+        limit = eng_cycle + 2000;
+        wait (write_request_time != seen || eng_cycle >= limit);
+        if (write_request_time == seen)
+          fail("no write request within 2000 cycles to place an eng reset behind");
+        #(real'(random_range(20, 860)) / 1000.0);
+      end else begin
+        #(real'(random_range(0, 888)) / 1000.0);
+      end
+      reset_pulse(1'b1, 1'b0, 1'b0);
+      expect_quiet = 1'b1;
+      restart_engine(first, last);
+    end
+    wait_received(first, last, 40000.0, 0);
+    wait_idle();
+    check_records(first, last);
+    check_memory();
+
     note("eng reset while idle");
     // Engine reset while idle with PRODUCER ahead of the restart index: the old
     // descriptors must not run again
@@ -1132,6 +1214,21 @@
     end
     do_wait_idle(20000.0);
     fab_cycles(64);
+  endtask
+
+  // One presented record withdrawn by a cxl reset; returns LOST after it
+  task automatic withdraw_record(output int lost);
+    int move;
+    int committed;
+    ready_hold_low = 1'b1;
+    move = submit(new_page(random_range(0, 15)), new_page(random_range(0, 15)));
+    producer_write(ring_next);
+    wait_done(move, 20000.0);
+    cxl_cycles(20);
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    ready_hold_low = 1'b0;
+    wait_engine_idle_with_records(move, move);
+    read_counts(committed, lost);
   endtask
 
   // Every page has one fate: sent once, or discarded and counted in LOST
