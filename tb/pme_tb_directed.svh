@@ -360,6 +360,82 @@
   endtask
 
   // ========================================================================
+  // Descriptor read behind a held credit
+  // ========================================================================
+  // The ring lies in one queue whose read credits the fabric keeps. Three
+  // descriptor lines use three of its credits and the next descriptor read
+  // waits. The pages already fetched use only other queues, so each must
+  // commit while the credits are held.
+  //
+  // Sixteen fetched pages need at least 2048 cycles at one line write every
+  // second cycle, and the limit allows about three times that.
+  localparam int CREDIT_WAIT_LIMIT = 6000;
+
+  task automatic case_descriptor_credit_wait();
+    int          queue;
+    int          first;
+    int          last;
+    int          fetched;
+    int          lines_read;
+    int          cycles;
+    logic [15:0] start;
+
+    reg_write(REG_CTRL, 32'd0);
+    wait_forwarded();
+    wait_idle();
+
+    // Ring of 32 in a queue above the pages' queues, started on a line
+    queue = random_range(8, 15);
+    start = 16'(random32()) & 16'hFFFC;
+    ring_setup(5, start, -1, queue);
+    first = model.moves.size();
+    for (int index = 0; index < 20; index++)
+      void'(submit(new_page(index % 8), new_page((index + 3) % 8)));
+    last = model.moves.size() - 1;
+
+    rd_credit_stop   = 16'(1) << queue;
+    descriptor_reads = 0;
+    engine_start(ring_start);
+    producer_write(ring_next);
+
+    cycles = 0;
+    while (descriptor_reads < 3 && cycles < 4000) begin
+      eng_cycles(1);
+      cycles++;
+    end
+    if (descriptor_reads < 3)
+      fail($sformatf("D1: %0d descriptor reads after %0d cycles, expected 3", descriptor_reads, cycles));
+
+    // Each descriptor line read holds four pages, since the ring starts on a line
+    cycles = 0;
+    do begin
+      fetched = 4 * descriptor_reads < 20 ? 4 * descriptor_reads : 20;
+      if (received_of(first, first + fetched - 1) == fetched)
+        break;
+      eng_cycles(8);
+      cycles += 8;
+    end while (cycles < CREDIT_WAIT_LIMIT);
+
+    lines_read = 0;
+    for (int move = first; move < first + fetched; move++)
+      lines_read += $countones(track_read_lines[move]);
+    for (int move = first; move < first + fetched; move++) begin
+      if (track_received[move] == 0) begin
+        fail($sformatf("D1: %s has no commit record %0d cycles after the third descriptor read, with the read credits of queue %0d held (%0d of 64 lines read, %0d of %0d over the fetched pages)",
+                       move_name(move), cycles, queue, $countones(track_read_lines[move]),
+                       lines_read, 64 * fetched));
+        break;
+      end
+    end
+    note($sformatf("D1: %0d pages fetched by %0d descriptor reads, %0d of their lines read in %0d cycles with the read credits of queue %0d held",
+                   fetched, descriptor_reads, lines_read, cycles, queue));
+
+    rd_credit_stop = '0;
+    wait_received(first, last, 20000.0);
+    finish_checks(first, last, last + 1);
+  endtask
+
+  // ========================================================================
   // Cases
   // ========================================================================
   task automatic directed_cases();

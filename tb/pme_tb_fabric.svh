@@ -32,7 +32,8 @@
   bit rd_credit_held    = 1'b0;
   bit wr_credit_held    = 1'b0;
 
-  // Write credits of the queues set here stay with the fabric
+  // Read and write credits of the queues set here stay with the fabric
+  logic [15:0] rd_credit_stop = '0;
   logic [15:0] wr_credit_stop = '0;
 
   // Acknowledgements and descriptor beats wait for these cycles
@@ -129,6 +130,7 @@
   logic [13:0] beat_after;
 
   int      fabric_epoch          = 0;
+  int      descriptor_reads      = 0;
   realtime descriptor_read_time  = 0.0;
   longint  descriptor_done_cycle = 0;
 
@@ -256,6 +258,8 @@
     end
 
     rd_move[tag] = -1;
+    if (tag[7])
+      descriptor_reads++;
     if (tag[7] && descriptor_read_time < 0.0)
       descriptor_read_time = $realtime;
     if (tag[7]) begin
@@ -521,7 +525,7 @@
     end
 
     // Read credits
-    index = stalled ? -1 : pick_due_credit(rd_credit_list, fabric_mode == FABRIC_PACED);
+    index = stalled ? -1 : pick_due_credit(rd_credit_list, fabric_mode == FABRIC_PACED, rd_credit_stop);
     if (index >= 0 && credit_hold_queue == int'(rd_credit_list[index].queue) && !rd_credit_held &&
         !rd_credit_release) begin
       rd_credit_held = 1'b1;

@@ -240,9 +240,10 @@
     memory_write(address, value);
   endfunction
 
-  task automatic do_ring_setup(int log2_size, logic [15:0] start, int written_size = -1);
+  task automatic do_ring_setup(int log2_size, logic [15:0] start, int written_size = -1,
+                               int queue = -1);
     page_t page;
-    page = new_page(random_range(0, 15));
+    page = new_page(queue >= 0 ? queue : random_range(0, 15));
     ring_log2  = log2_size;
     ring_base  = {page, 12'd0};
     // a ring larger than a page takes the pages after its first

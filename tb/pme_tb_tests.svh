@@ -527,6 +527,9 @@
     wr_credit_stop = '0;
     wait_received(first, free, 40000.0);
     finish_checks(0, free, free + 1);
+
+    note("D1 descriptor read behind a held credit");
+    case_descriptor_credit_wait();
   endtask
 
   // ========================================================================
@@ -1296,7 +1299,7 @@
       wait (op_code != 0);
       case (op_code)
         OP_EXPECT:       do_reg_expect(op_word[0][7:0], op_word[1], op_word[2], op_text);
-        OP_RING_SETUP:   do_ring_setup(op_int[0], op_word[0][15:0], op_int[1]);
+        OP_RING_SETUP:   do_ring_setup(op_int[0], op_word[0][15:0], op_int[1], op_int[2]);
         OP_FORWARDED:    do_wait_forwarded(op_int[0]);
         OP_OUT_OF_RESET: do_wait_engine_out_of_reset();
         OP_START:        do_engine_start(op_word[0][15:0]);
@@ -1324,9 +1327,11 @@
     op_call(OP_EXPECT);
   endtask
 
-  task automatic ring_setup(int log2_size, logic [15:0] start, int written_size = -1);
+  task automatic ring_setup(int log2_size, logic [15:0] start, int written_size = -1,
+                            int queue = -1);
     op_int[0]  = log2_size;
     op_int[1]  = written_size;
+    op_int[2]  = queue;
     op_word[0] = {16'd0, start};
     op_call(OP_RING_SETUP);
   endtask
