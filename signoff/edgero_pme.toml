@@ -208,11 +208,14 @@ built     = "build/edgero_pme/views/edgero_pme_*.lib"
 
 # The bench with the probes bound into the units (tb/pme_tb_probes.sv),
 # which the bench of design.json may not hold: the reset sweep from the
-# idle-looking start, and the resets in mid-traffic from a random start
+# idle-looking start, the resets in mid-traffic from a random start, and
+# the staging run, whose last case keeps a descriptor read waiting for a
+# credit beside line reads
 [[extra_bench]]
 top       = "edgero_pme_tb"
 files     = ["models/fakeram_256x128.v", "models/fakeram7_64x256.v", "models/fakeregfile_128x64.v",
              "model/pme_ref.sv", "tb/edgero_pme_tb.sv", "tb/pme_tb_probes.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=resets +part=sweep +start=idle", "+test=resets +verilator+rand+reset+2"]
+plusargs  = ["+test=resets +part=sweep +start=idle", "+test=resets +verilator+rand+reset+2",
+             "+test=staging"]

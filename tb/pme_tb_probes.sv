@@ -50,6 +50,48 @@ module pme_tb_window_probe (
 endmodule
 
 // ==========================================================================
+// Window: one read request a cycle
+// ==========================================================================
+module pme_tb_window_read_probe (
+  input logic        gclk,
+  input logic        reset,
+
+  input logic        drd_grant,
+  input logic [45:0] drd_addr,
+  input logic [7:0]  drd_tag,
+  input logic        rd_issue,
+  input logic [39:0] pick_source,
+  input logic [5:0]  pick_line,
+  input logic [6:0]  slot_id,
+
+  input logic        mem_rd_req_valid,
+  input logic [45:0] mem_rd_req_addr,
+  input logic [7:0]  mem_rd_req_tag
+);
+
+  // The port register holds one request, and the credit count spends one
+  // credit of a queue a cycle, so a grant and an issue in one cycle would
+  // lose the line read.
+  read_grant_alone: assert property (
+    @(posedge gclk) disable iff (reset)
+      !(drd_grant && rd_issue))
+    else edgero_pme_tb.fail("descriptor read granted and line read issued in one cycle");
+
+  descriptor_read_sent: assert property (
+    @(posedge gclk) disable iff (reset)
+      drd_grant |=> mem_rd_req_valid && mem_rd_req_addr == $past(drd_addr)
+                    && mem_rd_req_tag == $past(drd_tag))
+    else edgero_pme_tb.fail("granted descriptor read is not the next read request");
+
+  line_read_sent: assert property (
+    @(posedge gclk) disable iff (reset)
+      rd_issue |=> mem_rd_req_valid && mem_rd_req_addr == {$past(pick_source), $past(pick_line)}
+                   && mem_rd_req_tag == {1'b0, $past(slot_id)})
+    else edgero_pme_tb.fail("issued line read is not the next read request");
+
+endmodule
+
+// ==========================================================================
 // Staging: idle start and reset values
 // ==========================================================================
 module pme_tb_stage_probe (
@@ -174,6 +216,7 @@ endmodule
 // ==========================================================================
 // Binds
 // ==========================================================================
-bind pme_regs   pme_tb_regs_probe   u_probe (.*);
-bind pme_window pme_tb_window_probe u_probe (.*);
-bind pme_stage  pme_tb_stage_probe  u_probe (.*);
+bind pme_regs   pme_tb_regs_probe        u_probe      (.*);
+bind pme_window pme_tb_window_probe      u_probe      (.*);
+bind pme_window pme_tb_window_read_probe u_read_probe (.*);
+bind pme_stage  pme_tb_stage_probe       u_probe      (.*);
