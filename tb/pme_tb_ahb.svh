@@ -60,19 +60,37 @@
   // ========================================================================
   // Response checks
   // ========================================================================
+  // An access whose address phase falls at one of the two fab_clk edges
+  // after fab_rst_n rises may be held with wait states, at most this many,
+  // before its OKAY or ERROR response.
+  localparam int RELEASE_WAITS = 3;
+
   bit          slave_phase    = 1'b0;
   bit          slave_error    = 1'b0;
+  bit          slave_release  = 1'b0;
   int          slave_cycle    = 0;
+  int          slave_waits    = 0;
   logic [7:0]  slave_address  = '0;
   longint      ahb_accesses   = 0;
+  int          release_edges  = 0;
 
   always @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       if (power_up_done && fab_reset_edges >= 1 && (!ahb_hreadyout || ahb_hresp))
         fail("ahb_hreadyout low or ahb_hresp high during fab reset");
-      slave_phase = 1'b0;
+      slave_phase   = 1'b0;
+      release_edges = 0;
     end else begin
-      if (slave_phase) begin
+      if (release_edges < 3)
+        release_edges++;
+      if (slave_phase && slave_release && slave_cycle == 0 && !ahb_hreadyout && !ahb_hresp) begin
+        slave_waits++;
+        if (slave_waits > RELEASE_WAITS) begin
+          fail($sformatf("access to %h after the fab reset: more than %0d wait states", slave_address,
+                         RELEASE_WAITS));
+          slave_phase = 1'b0;
+        end
+      end else if (slave_phase) begin
         if (!slave_error) begin
           if (!ahb_hreadyout || ahb_hresp)
             fail($sformatf("access to %h: expected OKAY with no wait state, saw hreadyout %b hresp %b",
@@ -97,7 +115,9 @@
       if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
         slave_phase   = 1'b1;
         slave_error   = ahb_expect_error(ahb_haddr, ahb_hsize);
+        slave_release = release_edges <= 2;
         slave_cycle   = 0;
+        slave_waits   = 0;
         slave_address = ahb_haddr;
         ahb_accesses++;
       end
@@ -121,6 +141,7 @@
   logic [31:0]  ahb_rdata [256];
   bit           ahb_error [256];
   bit           ahb_taken [256];
+  int           ahb_waits [256];
   realtime      ahb_time  [256];
 
   function automatic void ahb_clear();
@@ -164,6 +185,9 @@
   // Runs the list with pipelined address and data phases. The first address
   // phase is presented at the next falling edge of fab_clk, or at once if
   // asked. One process runs every list, which keeps the callers small.
+  // A data phase lasts while HREADY is low, with HWDATA held. An address
+  // phase sampled while fab_rst_n is low still has its data phase, as from
+  // a master that cannot see the slave's reset, but is not counted as taken.
   //
   // The master samples at the rising edge and drives at the falling edge,
   // because a process that drives at the rising edge races the design there.
@@ -187,12 +211,16 @@
         @(negedge fab_clk);
       next = 0;
       data = -1;
-      for (int index = 0; index < ahb_count; index++)
+      for (int index = 0; index < ahb_count; index++) begin
         ahb_taken[index] = 1'b0;
+        ahb_waits[index] = 0;
+      end
       ahb_present(0);
       while (next < ahb_count || data >= 0) begin
         @(posedge fab_clk);
         advance = ahb_hready;
+        if (!advance && !ahb_hresp && data >= 0)
+          ahb_waits[data]++;
         if (advance) begin
           if (data >= 0) begin
             ahb_rdata[data] = ahb_hrdata;
@@ -201,9 +229,9 @@
           end
           data = -1;
           if (next < ahb_count) begin
-            if (ahb_list[next].select && ahb_list[next].trans[1] && fab_rst_n) begin
+            if (ahb_list[next].select && ahb_list[next].trans[1]) begin
               data = next;
-              ahb_taken[next] = 1'b1;
+              ahb_taken[next] = fab_rst_n;
             end
             next++;
           end

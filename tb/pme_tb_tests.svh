@@ -544,6 +544,34 @@
     end
   endtask
 
+  // Register reset of at least 20 ns with the list of ahb_list run across its
+  // release. With a lead of N the first address phase is sampled N edges
+  // before the release, otherwise at the first edge after it. fab_rst_n
+  // rises 1 ns after an edge.
+  task automatic fab_release_run(int lead);
+    realtime start_time;
+    @(negedge fab_clk);
+    start_time = $realtime;
+    fab_rst_n = 1'b0;
+    delay_until(start_time + 20.0);
+    if (lead > 0) begin
+      @(negedge fab_clk);
+      fork
+        ahb_run(1'b1);
+        begin
+          fab_cycles(lead);
+          #1.0;
+          fab_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      @(posedge fab_clk);
+      #1.0;
+      fab_rst_n = 1'b1;
+      ahb_run();
+    end
+  endtask
+
   task automatic test_regs();
     logic [31:0] shadow [16];
     logic [31:0] value;
@@ -833,6 +861,88 @@
       ahb_add(1'b1, REG_PRODUCER, {16'd0, ring_next});
       ahb_run();
       ring_producer = ring_next;
+      wait_received(first, last, 20000.0, 100);
+    end
+
+    // Accesses around the release of fab_rst_n. The engine keeps running
+    // with its own settings, and the ring of this test has RING_SIZE 5.
+    begin
+      logic [31:0] committed;
+      wait_idle();
+      fab_cycles(40);
+      reg_read(REG_COMMITTED, committed);
+
+      // Nothing taken in the reset, up to its last edge
+      ahb_clear();
+      ahb_add(1'b1, REG_START, random32());
+      ahb_add(1'b0, 8'h40, 32'd0);
+      ahb_add(1'b1, REG_RING_SIZE, 32'd5);
+      ahb_add_idle();
+      fab_release_run(3);
+      for (int index = 0; index < 3; index++)
+        if (ahb_error[index] || ahb_waits[index] != 0)
+          fail($sformatf("access to %h in a fab reset answered hresp %b after %0d wait states",
+                         ahb_list[index].address, ahb_error[index], ahb_waits[index]));
+      fab_cycles(4);
+      reg_expect(REG_RING_SIZE, 32'd2, '1, "(written at the last edge of a fab reset)");
+      reg_expect(REG_START, 32'd0, '1, "(written in a fab reset)");
+
+      // ERROR at the first edge after the reset
+      ahb_clear();
+      ahb_add(1'b0, 8'h40, 32'd0);
+      ahb_add(1'b0, REG_COMMITTED, 32'd0);
+      fab_release_run(0);
+      if (!ahb_error[0])
+        fail("read of 40 in the first cycle after a fab reset not answered ERROR");
+      if (ahb_error[1] || ahb_rdata[1] != committed)
+        fail($sformatf("COMMITTED read behind it gives %h with hresp %b, expected %h", ahb_rdata[1],
+                       ahb_error[1], committed));
+
+      // ERROR at the second edge
+      ahb_clear();
+      ahb_add_idle();
+      ahb_add(1'b0, 8'h40, 32'd0);
+      ahb_add(1'b0, REG_RING_SIZE, 32'd0);
+      fab_release_run(0);
+      if (!ahb_error[1])
+        fail("read of 40 in the second cycle after a fab reset not answered ERROR");
+      if (ahb_error[2] || ahb_rdata[2] != 32'd2)
+        fail($sformatf("RING_SIZE read behind it gives %h with hresp %b, expected 2", ahb_rdata[2],
+                       ahb_error[2]));
+
+      // Reads at the first and the second edge
+      ahb_clear();
+      ahb_add(1'b0, REG_COMMITTED, 32'd0);
+      ahb_add(1'b0, REG_RING_SIZE, 32'd0);
+      fab_release_run(0);
+      if (ahb_error[0] || ahb_rdata[0] != committed || ahb_error[1] || ahb_rdata[1] != 32'd2)
+        fail($sformatf("COMMITTED and RING_SIZE read from the first cycle after a fab reset give %h and %h with hresp %b%b, expected %h and 2",
+                       ahb_rdata[0], ahb_rdata[1], ahb_error[0], ahb_error[1], committed));
+      ahb_clear();
+      ahb_add_idle();
+      ahb_add(1'b0, REG_COMMITTED, 32'd0);
+      fab_release_run(0);
+      if (ahb_error[1] || ahb_rdata[1] != committed)
+        fail($sformatf("COMMITTED read in the second cycle after a fab reset gives %h with hresp %b, expected %h",
+                       ahb_rdata[1], ahb_error[1], committed));
+
+      // Back-to-back writes from the first edge after the reset, both held
+      // and performed in order
+      first = model.moves.size();
+      submit_mix(2, 40, 0, 0);
+      last = model.moves.size() - 1;
+      ahb_clear();
+      ahb_add(1'b1, REG_RING_SIZE, 32'd5);
+      ahb_add(1'b1, REG_PRODUCER, {16'd0, ring_next});
+      fab_release_run(0);
+      ring_producer = ring_next;
+      if (ahb_waits[0] == 0)
+        fail("write in the first cycle after a fab reset answered with no wait state");
+      if (ahb_error[0] || ahb_error[1])
+        fail($sformatf("writes of RING_SIZE and PRODUCER after a fab reset answered hresp %b%b",
+                       ahb_error[0], ahb_error[1]));
+      reg_expect(REG_RING_SIZE, 32'd5, '1, "(written in the first cycle after a fab reset)");
+      reg_expect(REG_PRODUCER, {16'd0, ring_next}, '1, "(written right behind RING_SIZE)");
       wait_received(first, last, 20000.0, 100);
     end
 
