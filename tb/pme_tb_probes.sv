@@ -11,11 +11,19 @@
 // Register block: status copy handshake
 // ==========================================================================
 module pme_tb_regs_probe (
-  input logic clk,
-  input logic eng_reset,
-  input logic fab_reset_in_eng,
-  input logic status_req_q,
-  input logic status_ack_sync
+  input logic        clk,
+  input logic        eng_reset,
+  input logic        fab_reset,
+  input logic        fab_reset_in_eng,
+  input logic        status_req_q,
+  input logic        status_req_meta,
+  input logic        status_req_sync,
+  input logic        status_ack_q,
+  input logic        status_ack_sync,
+  input logic [15:0] snap_consumer_q,
+  input logic [31:0] snap_committed_q,
+  input logic        snap_running_q,
+  input logic        snap_busy_q
 );
 
   // The register block samples the held status while it sees the request,
@@ -24,6 +32,24 @@ module pme_tb_regs_probe (
     @(posedge clk) disable iff (eng_reset || fab_reset_in_eng)
       status_req_q && !status_ack_sync |=> status_req_q)
     else edgero_pme_tb.fail("status request fell before its acknowledgement");
+
+  // Snapshot held while it can be taken
+  // The request still counts once it has fallen in eng_clk, as long as either
+  // synchronizer stage holds it. Only the register reset ends the window,
+  // because its asynchronous assertion stops the take at once.
+  logic status_takeable;
+
+  assign status_takeable = (status_req_q || status_req_meta || status_req_sync) && !status_ack_q &&
+                           !fab_reset;
+
+  status_snapshot_held: assert property (
+    @(posedge clk)
+      status_takeable |=> $stable({snap_consumer_q, snap_committed_q, snap_running_q, snap_busy_q}))
+    else edgero_pme_tb.fail($sformatf("status snapshot changed while the register side could take it: CONSUMER %0d to %0d, COMMITTED %0d to %0d, RUNNING %b to %b, BUSY %b to %b, eng_reset %b",
+                                      $past(snap_consumer_q), $sampled(snap_consumer_q),
+                                      $past(snap_committed_q), $sampled(snap_committed_q),
+                                      $past(snap_running_q), $sampled(snap_running_q),
+                                      $past(snap_busy_q), $sampled(snap_busy_q), $sampled(eng_reset)));
 
 endmodule
 
@@ -174,6 +200,6 @@ endmodule
 // ==========================================================================
 // Binds
 // ==========================================================================
-bind pme_regs   pme_tb_regs_probe   u_probe (.*);
+bind pme_regs   pme_tb_regs_probe   u_probe (.*, .status_req_meta(u_sync_fab.meta[0]));
 bind pme_window pme_tb_window_probe u_probe (.*);
 bind pme_stage  pme_tb_stage_probe  u_probe (.*);
