@@ -220,6 +220,14 @@ built     = "build/edgero_pme/views/edgero_pme.lef"
 committed = "views/edgero_pme_*.lib"
 built     = "build/edgero_pme/views/edgero_pme_*.lib"
 
+# Sixteen steps of the LOST clear always reach zero from a two-state start,
+# so the last step's load of zero changes the count only from the unknown
+# power-up value of a four-state simulation.
+[[coverage.exclude]]
+module = "pme_commit_cdc"
+text   = ["if (clear_last) begin"]
+reason = "the load of zero at the last clear step is reached only from an unknown power-up count, which two-state simulation cannot start from"
+
 # The bench with the probes bound into the units (tb/pme_tb_probes.sv),
 # which the bench of design.json may not hold: the reset sweep from the
 # idle-looking start, the resets in mid-traffic from a random start, and
