@@ -282,14 +282,25 @@ module pme_stage #(
 
   // occupied slots, counted to keep a 128-input OR off the gate enable
   logic [7:0] occupied_slots;
+  logic [7:0] occupied_up;
+  logic [7:0] occupied_down;
+  logic       count_up;
+  logic       count_down;
+
+  // Both counts come from the register, and the late issue only chooses
+  // one. The AND-OR keeps synthesis from sharing one adder behind it.
+  assign occupied_up   = occupied_slots + 8'd1;
+  assign occupied_down = occupied_slots - 8'd1;
+  assign count_up      = rd_issue && !release_now;
+  assign count_down    = release_now && !rd_issue;
 
   always_ff @(posedge gclk) begin
     if (reset)
       occupied_slots <= '0;
-    else if (rd_issue && !release_now)
-      occupied_slots <= occupied_slots + 8'd1;
-    else if (release_now && !rd_issue)
-      occupied_slots <= occupied_slots - 8'd1;
+    else
+      occupied_slots <= ({8{count_up}} & occupied_up)
+                      | ({8{count_down}} & occupied_down)
+                      | ({8{!count_up && !count_down}} & occupied_slots);
   end
 
   // Each slot keeps a copy of "destination queue holds a credit", so the
