@@ -102,6 +102,21 @@ what   = "constant_output"
 names  = ["mem_wr_req_tag[11]"]
 reason = "the window entry is 5 bits wide at 24 entries, so tag bit 11 above it is always zero"
 
+# The register block reads the fab reset synchronizer's first stage, which
+# is high from the fall of fab_rst_n to the first fab_clk edge after its
+# rise, to tell an AHB address phase sampled while fab_rst_n was low from
+# one sampled at that edge: the first is ignored with HREADYOUT high, the
+# second held with wait states. No later stage knows this in time, so the
+# first stage feeds more than the second, which the reset scheme refuses.
+# The stage has a whole fab_clk cycle (2.5 ns) to settle before the
+# held-access register samples it and the bus samples ahb_hreadyout.
+[[crossing]]
+scheme = "other"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.stages*"]
+modes  = ["func"]
+reason = "fab_rst_n asserts the fab reset synchronizer asynchronously; its first stage also tells the register block, a full fab_clk cycle later, whether an AHB address phase came after the release"
+
 [[crossing]]
 scheme = "reset"
 from   = ["eng_rst_n", "cxl_rst_n", "fab_rst_n"]
