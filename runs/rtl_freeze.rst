@@ -62,17 +62,50 @@ for it and the bench figures at its commit.
   and a read waits while a registered write stands. Specification section
   2.2 states the store's write timing.
 
-The bench and coverage at this change (``signoff run --only
+* Five defects found after the freeze, each with a test of the bench or a
+  probe of the extra bench that failed before the mend and passes after
+  it (issue 22, commits 0d30456 and 20013a7).
+
+  - Port valids. ``mem_rd_req_valid``, ``mem_wr_req_valid``,
+    ``mem_wr_dat_valid`` and ``cmt_valid`` stood at the first edge of an
+    asynchronously asserted reset, and a commit record withdrawn there was
+    both taken and counted in ``LOST``. Each unit's valids are now masked
+    by a flop that the domain's reset sets asynchronously.
+  - Descriptor read stall. A descriptor read that waited for a second
+    credit of its queue held every line read off the port. A line read
+    now issues unless a registered bound says that the read's queue can be
+    granted.
+  - AHB accesses at the ``fab_rst_n`` release. Writes in the last low
+    edges were performed, the second of two release-time writes replaced
+    the first, and no ERROR was given there. An address phase in reset is
+    now kept, told apart by the synchronizer's first stage, and replayed
+    with wait states or dropped.
+  - Status snapshot. It reloaded during an engine reset while the register
+    side could still take it. No snapshot loads during a reset now.
+  - ``LOST`` clear. Both resets cleared the Gray bus in one step. The clear
+    now takes one Gray bit an edge.
+
+* Occupied-slot count of the staging unit (095c5bf). With the grant bound
+  in ``rd_issue``, the placed path from the staging offer through
+  ``rd_issue`` into ``occupied_slots`` missed by 57.7 ps at placement,
+  through a shared adder behind the issue. Both counts now come from the
+  register, and the issue only chooses one.
+
+The bench and coverage at these changes (``signoff run --only
 lock,design,bench,coverage``) against the freeze are given below.
 
-======================  ===============  ====================
-Figure                  Freeze           Store write register
-======================  ===============  ====================
-Bench runs              17 of 17         17 of 17
-page_cycles             128              128
-Tier swaps              152.9            146.1
-Chains                  135.6            135.8
-Hot destinations        124.9            133.8
-Commit latency          6,488 ps         6,357 ps
-Coverage items          3 of 3           3 of 3
-======================  ===============  ====================
+======================  ===============  ====================  ====================
+Figure                  Freeze           Store write register  Issue 22 mends
+======================  ===============  ====================  ====================
+Bench runs              17 of 17         17 of 17              17 of 17
+page_cycles             128              128                   128
+Tier swaps              152.9            146.1                 147.2
+Chains                  135.6            135.8                 135.5
+Hot destinations        124.9            133.8                 133.8
+Commit latency          6,488 ps         6,357 ps              6,357 ps
+Coverage items          3 of 3           3 of 3                3 of 3
+======================  ===============  ====================  ====================
+
+At the mends, line and branch coverage by the bench of ``design.json``
+alone is 100% with one exclusion, the last step of the ``LOST`` clear,
+which only an unknown power-up count reaches.

@@ -93,11 +93,12 @@
   // ========================================================================
   always @(posedge cxl_clk) begin
     if (!cxl_rst_n) begin
-      if (cmt_valid)
+      // First edge of power-up not judged, as for the memory ports
+      if ((power_up_done || cxl_reset_edges > 0) && cmt_valid)
         fail($sformatf("cmt_valid at edge %0d of a cxl reset, cmt_ready %b", cxl_reset_edges + 1, cmt_ready));
 
       // A record that stands with cmt_ready is taken, so it counts as sent
-      if (cmt_valid && cmt_ready) begin
+      if ((power_up_done || cxl_reset_edges > 0) && cmt_valid && cmt_ready) begin
         if (!commit_previous_valid || commit_previous_ready)
           commit_presented(cmt_data);
         commit_received(cmt_data);

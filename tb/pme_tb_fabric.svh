@@ -669,7 +669,11 @@
     junk_wr_ack_tag   <= 16'(random32());
 
     if (!eng_rst_n) begin
-      if (mem_rd_req_valid || mem_wr_req_valid || mem_wr_dat_valid) begin
+      // A random start can hold the reset synchronizer's output high already,
+      // and an edge-triggered model of the asynchronous set then first acts
+      // at the first clock edge, so that edge of power-up is not judged.
+      if ((power_up_done || eng_reset_edges > 0)
+          && (mem_rd_req_valid || mem_wr_req_valid || mem_wr_dat_valid)) begin
         string names;
         names = "";
         if (mem_rd_req_valid) names = {names, " mem_rd_req_valid"};
