@@ -150,9 +150,9 @@ reason = "Gray write and read pointers of the commit queue"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_commit_cdc.lost_gray", "u_commit_cdc.lost_count[15]"]
+from   = ["u_commit_cdc.lost_gray"]
 modes  = ["func"]
-reason = "lost count in Gray code toward the register block; its top bit equals the count's top bit, and synthesis keeps one register for both"
+reason = "lost count in Gray code toward the register block, one bit an edge when it counts and when it is cleared; its top bit equals the binary count's, and synthesis keeps the one register under the Gray name"
 
 [[crossing]]
 scheme = "qualified"
