@@ -86,9 +86,9 @@ all the same, since its sign-off measured them again.
 | eng_clk setup at SS (889 ps, OCV, 27 ps uncertainty) | slack >= 0, routed | +0.7 ps; release 1.0: +0.5 ps, pass 3: -4.1 ps, pass 1: -112.4 ps | release 1.1 sign-off, 26c25aa |
 | Hold in func, SS, TT and FF | slack >= 0, and 5 ps kept for flat timing | +28.4 ps at SS, +16.6 ps at TT, +8.5 ps at FF (`scan_in[0]` into a scan input); release 1.0: -1.6 ps at FF | release 1.1 sign-off |
 | Hold and output hold in shift | slack >= 0 | +28.4 ps at SS, +16.6 ps at TT, +8.9 ps at FF; output hold met; release 1.0: -2.5 ps at FF | release 1.1 sign-off |
-| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, release 1.1 sign-off |
-| Tier swaps, chains, hot destinations | reported | 152.9, 135.6, 124.9 cycles a page | bench, release 1.1 sign-off |
-| Commit latency | at most 10,334 ps (6 eng_clk + 5 cxl_clk cycles) | 6,488 ps | bench `test=latency`, release 1.1 sign-off |
+| Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, `signoff run --only design,bench,coverage` at cb882bf |
+| Tier swaps, chains, hot destinations | reported | 147.2, 135.5, 133.8 cycles a page; release 1.1: 152.9, 135.6, 124.9 | bench, cb882bf |
+| Commit latency | at most 10,334 ps (6 eng_clk + 5 cxl_clk cycles) | 6,357 ps; release 1.1: 6,488 ps | bench `test=latency`, cb882bf |
 | Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 65,141 after synthesis at 24 entries | release 1.1 sign-off |
 | Die area | at most 32,000 um2 | 38,212.8 um2 (5:1, 432.81 x 88.29 um) | release 1.1 sign-off |
 | Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um core) at 45.1% | `make check-floorplan`, release 1.1 |
@@ -105,9 +105,9 @@ all the same, since its sign-off measured them again.
 | Gate-level simulation | bench passes on the netlists | passes on the synthesized and final netlists | release 1.1 sign-off |
 | Scan | 16 + 1 + 1 chains by location; shift passes | 18 chains, 11,854 scan flops; shift simulation of the final netlist 18 of 18, broken chains refused | `make signoff`, release 1.1 |
 | Reset | no control output unknown after reset | passes on RTL and final netlist (four-state, Icarus) | `make signoff`, release 1.1 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; the same at 93353b6 with the store's write register. The two survivors that can break a rule are caught in RTL simulation by probes of an extra bench, which the mutants check cannot count (`tests/cases/README.rst`, section 4) | release 1.1 sign-off; `signoff run --only mutants`, 93353b6 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20, at cb882bf with the mends of issue 22, as at 93353b6 and in release 1.1. The two survivors that can break a rule are caught in RTL simulation by probes of an extra bench, which the mutants check cannot count (`tests/cases/README.rst`, section 4) | `signoff run --only mutants`, cb882bf |
 | SLVT share of cells | at most 32% | 2.4% (1,791 of 73,106) on release 1.2's final database; 0.0% placed | `make check-floorplan`, 293e88b |
-| Line and branch coverage | 90% | 100% and 100% | release 1.1 sign-off; `make test` |
+| Line and branch coverage | 90% | 100% and 100% by the bench of `design.json`, with one exclusion (the `LOST` clear's last step, reached only from an unknown power-up count) | `signoff run --only design,bench,coverage`, cb882bf; `make test` |
 | Protocol models | no error, covers reached | 1.94 and 4.81 million states, no error | `make model`, 04d1cec |
 
 ## 3. What is closed and what is open
@@ -177,9 +177,18 @@ in an extra bench, which the mutants check does not count.
 The RTL is frozen at commit 592eb79 (`runs/rtl_freeze.rst`): 100% of
 lines and branches covered, with no exclusion, and coverage runs in CI.
 Every later change to `rtl/` must name the report, review finding or
-failing test that calls for it. One has been made: the descriptor store's
-write register (4dc22d7), for the eng_clk insertion miss at the store's
-clock pin.
+failing test that calls for it. Three have been made, each listed with its
+reason in `runs/rtl_freeze.rst`: the descriptor store's write register
+(4dc22d7), for the eng_clk insertion miss at the store's clock pin; the
+mends of five defects (0d30456, 20013a7), each with a test that failed
+before it: port valids standing at the first edge of an asynchronously
+asserted reset, a descriptor read waiting for a credit that stopped every
+line read, AHB accesses around the release of `fab_rst_n`, the status
+snapshot reloaded during a reset, and the `LOST` Gray bus cleared in one
+step; and the staging unit's occupied-slot count (095c5bf), for the
+timing of the issue path. Coverage stays at 100% with one exclusion,
+the last step of the `LOST` clear, which only an unknown power-up count
+reaches.
 
 ## 5. Layout of the repository
 
