@@ -206,6 +206,17 @@ reaches.
 | `doc/` | interface, design and unit specifications, design review, integration notes, trunk report |
 | `runs/` | run table, run records, trial scripts, layout pictures |
 
+The trial scripts and patches in `runs/` serve their records only. They
+stay outside the build, `make` and CI, and run at the commits given in the
+following table.
+
+| Script | Record | Runs at |
+|---|---|---|
+| `runs/desc_store_trial.tcl`, `runs/desc_store_trial.py` | `runs/desc_store_trial.rst` | b40da41 |
+| `runs/ir_grid_trial.tcl` | `runs/ir_grid.rst` | a94318d |
+| `runs/pin_buffer_trial.patch` (to `flow/eco.tcl`) | `runs/release_1_2.rst`, section 4 | 90c9aed |
+| `runs/store_clock_trial.tcl` | `runs/release_1_2.rst`, section 5 | cae9965 |
+
 ## 6. Tools
 
 The project needs the machine's `signoff` command, which is its sign-off;
