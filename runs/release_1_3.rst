@@ -58,12 +58,10 @@ Reproduction        ``make global-route THREADS=8`` in a clean clone at
                     a79f608 with an empty build folder, on 7 cores beside
                     the release build's detailed route (59 minutes,
                     section 10).
-Record              ``signoff run --record`` on the release build, with
-                    its views copied into ``views/``; its figures are
-                    ``runs/signoff.csv`` (section 11).
-Release             ``make signoff THREADS=8`` in a clean clone at the
-                    release commit with the release build's folder
-                    (section 11).
+Mend build          ``make global-route THREADS=8`` in a clean clone with
+                    an empty build folder at 0d30456, stopped in its
+                    trunk stage, and at 095c5bf; then ``make views
+                    THREADS=8`` from detailed routing on (section 11).
 ==================  =======================================================
 
 2. The store's write path
@@ -418,3 +416,63 @@ stands in the row below ``u_stage.channel_valid``, 0.32 um east of its
 origin. Both pins are scan pins (SI, SE) of ``SDFHx1``, like the pin of
 pass 2's stop (``runs/first_pass.rst``). The cause inside the router was
 not found.
+
+11. The mend build
+==================
+
+The mends of five RTL defects (``runs/rtl_freeze.rst``), the staging
+count that keeps the issue path's timing, and two flow changes went into
+one rebuild from an empty build folder, ``make views THREADS=8`` in a
+clean clone. The flow changes follow section 10. The global-route repair
+now keeps 25 ps of setup and 12 ps of hold margin, against 10 and 5,
+because the routed wires of the release build took 17.6 ps of setup and
+5.9 ps of hold off its global-route figures, and an ECO round on the
+routed die costs about a full detailed route. After a stop on a pin
+without an access point, the ECO route now takes every non-clock signal
+wire off and routes again from the guides, once, since rerouting only the
+named nets did not converge there.
+
+The first start, at 0d30456, was stopped in its trunk stage: its
+placement read -57.7 ps (TNS -0.507 ns), against -15.8 ps for the
+release 1.3 port buffer build. Its worst paths ran from the staging
+offer through ``rd_issue`` into ``u_stage.occupied_slots`` and the
+window's credit levels:
+
+::
+
+    u_stage    -57.7   u_stage.offer_valid/QN -> u_stage.occupied_slots[7]/D
+    u_window   -52.2   u_stage.offer_valid/QN -> u_window.credit_level[4][0]/D
+
+``rd_issue`` was ready at 380 ps, and the count behind it ran through a
+shared adder, four MAJ stages after the issue. The count's increment and
+decrement now come from the register, and the issue only chooses one
+(095c5bf). The second start, at 095c5bf, read -4.2 ps at placement.
+
+The rest of the mend build, at 095c5bf (whose flow, constraints and RTL
+equal those of every later commit of this session), is given in the
+following table, on the figures that each stage prints.
+
+================================  ==========  ===========  ==============
+Figure                            Placement   Tree stage   Global route
+================================  ==========  ===========  ==============
+setup at SS (ps)                  -4.2        +0.2         +24.3
+TNS at SS (ns)                    -0.008      0.0          0.0
+hold, worse corner (ps)           +17.6       +5.0 (FF)    +10.1 (FF)
+overflow                          0.0998      -            0
+placed cell area (um2)            9,552.8     -            -
+================================  ==========  ===========  ==============
+
+Synthesis gave 65,845 cells (12,005 flops), against 65,141 in release
+1.1. The three port flops map to ``DFFASRHQNx1``, which has no scan twin,
+so they stay off the chains like the reset synchronizers. At global route
+the setup repair reached +24.3 ps against its margin of 25, and the hold
+repair +12.0 ps at FF, +10.1 ps after legalization and routing again; it
+took 37.9 minutes. The trunk report on global-route parasitics read
+353.4 ps of insertion at SS (fail, against 350), skew 37.8 ps, taps
+9.3 ps, port registers 27.9 ps and a gated share of 95.2%. Release 1.3's
+release build read 350.2 ps there and 333.8 ps on its extracted routed
+wires.
+
+Detailed routing started at 15:30 on 8 threads. Its first iteration took
+about 70 minutes and left 23,633 violations (release 1.3's release
+build: 23,207 after its first, 114.2 minutes for the whole route).
