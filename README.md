@@ -61,9 +61,20 @@ Its first ECO round stopped when the router found scan pins without
 an access point (DRT-1231). The round's own remedy then failed on a name
 fault, which is fixed in 42096b3. In the round's second run the remedy's
 second attempt stopped on two other scan pins, so the remedy does not
-converge on this die (`runs/release_1_3.rst`, section 10). The ECO
-rounds, views and the sign-off run have not been made, so the figures
-below are release 1.2's and 1.1's unless a row names release 1.3.
+converge on this die (`runs/release_1_3.rst`, section 10).
+
+Since then the RTL has changed again, for five defects (section 4), and
+neither release 1.2's database, views and sign-off nor release 1.3's
+release build holds the mends. They are being rebuilt from an empty build
+folder together with release 1.3's changes, with more setup and hold
+margin in the global-route repair so that the routed layout needs no ECO
+round, and with an ECO route that starts again from the guides after a
+stop on a pin without an access point. This mend build reached global
+route at 095c5bf with +24.3 ps of setup at SS, +10.1 ps of hold at FF and
+no overflow (`runs/release_1_3.rst`, section 11). Its detailed route, ECO
+rounds, final stage, views and sign-off have not been made, so the
+layout figures below are release 1.2's and 1.1's unless a row names
+release 1.3 or the mend build, and none of them is of the current RTL.
 
 ## 2. Targets and results
 
@@ -142,14 +153,16 @@ Open, each a row of `signoff/pending` with its figure:
 - The trunk keeps the least width at double spacing, because the kit's
   deck refuses double-width M6 and M7 wires.
 
-Not yet done for release 1.3: its ECO rounds, final stage, views and
-`make signoff`, and the records that follow them. A clean clone at
-a79f608 rebuilt every stage from an empty build folder to global route
-identical byte for byte to the release build's. The whole flow now takes
-longer than one working session (about an hour to global route, 114
-minutes of detailed routing, and an hour or more for each ECO round), so
-`make` keeps each finished ECO round and takes it up again on a run whose
-inputs have the same content.
+Not yet done: the mend build's detailed route, ECO rounds, final stage,
+views and `make signoff`, and the records that follow them, so the
+current RTL is not signed off in either mode; the views in `views/` and
+the integration notes are release 1.2's, of the RTL before the mends. A
+clean clone at a79f608 rebuilt every stage from an empty build folder to
+global route identical byte for byte to release 1.3's release build. The
+whole flow takes longer than one working session (about an hour and a
+half to global route and about two hours of detailed routing), so `make`
+keeps each finished ECO round and takes it up again on a run whose inputs
+have the same content.
 
 Weaknesses: the worst clock slew of release 1.1, 58.8 ps at TT, leaves
 1.2 ps to the limit; release 1.3 builds the tree for 55 ps (42.9 ps on
@@ -171,6 +184,20 @@ sign-off did not judge because the limit was in the cells' Liberty only
 (`runs/release_1_3.rst`, section 5); the constraints now carry it on every
 output. The two mutants that can break a rule are caught only by probes
 in an extra bench, which the mutants check does not count.
+
+Weaknesses of the mends: the register block reads the fab reset
+synchronizer's first stage to tell an AHB address phase sampled while
+`fab_rst_n` was low from one sampled at the first edge after its rise,
+and `ahb_hreadyout` depends on that stage, which has a whole `fab_clk`
+cycle to settle. The crossings check refuses a first stage that feeds
+more than the second, so `fab_rst_n` into its own synchronizer is listed
+under scheme `other` with that reason and is printed as not verified. The
+bench does not judge the port valids at the first clock edge of
+power-up: a random start can hold a reset synchronizer's output high
+already, and the simulators' edge-triggered models of the port flops'
+asynchronous set first act at that edge. Every edge of a later reset is
+judged. The last step of the `LOST` clear, which only an unknown
+power-up count reaches, is excluded from coverage.
 
 ## 4. RTL freeze
 
