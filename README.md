@@ -134,7 +134,10 @@ static IR drop, signal slew and capacitance, routing, DRC, LVS,
 equivalence, crossings, gate-level simulation and power: every sign-off
 check but the die-area goal. `doc/trunk_report.rst` and
 `doc/integration.rst` give the top the clock figures, feed points and
-views of release 1.2 (release 1.1's database).
+views of release 1.2 (release 1.1's database). The layout checks hold
+for release 1.1's RTL; the current RTL (section 4) has passed the bench,
+coverage, mutants and the four-state reset simulation, and the flow
+through global route.
 
 Open, each a row of `signoff/pending` with its figure:
 
