@@ -214,8 +214,9 @@ an access changes no register. A write to a read-only field is ignored and
 answered OKAY. ``ahb_hreadyout`` is high while ``fab_rst_n`` is low and no
 access is taken then. The register block leaves reset two ``fab_clk`` edges
 after ``fab_rst_n`` rises. An access whose address phase falls in that time
-is held with wait states and performed once the reset has ended, so software
-may access the block from the first cycle after ``fab_rst_n`` rises.
+is held with at most two wait states and performed once the reset has ended,
+so software may access the block from the first cycle after ``fab_rst_n``
+rises.
 
 4. Registers
 ============
