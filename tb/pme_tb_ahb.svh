@@ -63,7 +63,7 @@
   // An access whose address phase falls at one of the two fab_clk edges
   // after fab_rst_n rises may be held with wait states, at most this many,
   // before its OKAY or ERROR response.
-  localparam int RELEASE_WAITS = 3;
+  localparam int RELEASE_WAITS = 2;
 
   bit          slave_phase    = 1'b0;
   bit          slave_error    = 1'b0;
