@@ -82,6 +82,7 @@ Mend build, first start      placement       -57.7     -0.507    +16.6      -   
 Mend build                   placement       -4.2      -0.008    +17.6      0.0998    -    9,552.8       release_1_3.rst
 Mend build                   tree stage      +0.2      0.0       +5.0       -         -    -             release_1_3.rst
 Mend build                   global route    +24.3     0.0       +10.1      0         -    -             release_1_3.rst
+Mend build                   route, stopped  -         -         -          -         -    -             release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted
