@@ -100,7 +100,7 @@ all the same, since its sign-off measured them again.
 | Throughput, eight bank queues | at most 131 cycles a page | 128 cycles a page | bench `test=workload`, `signoff run --only design,bench,coverage` at cb882bf |
 | Tier swaps, chains, hot destinations | reported | 147.2, 135.5, 133.8 cycles a page; release 1.1: 152.9, 135.6, 124.9 | bench, cb882bf |
 | Commit latency | at most 10,334 ps (6 eng_clk + 5 cxl_clk cycles) | 6,357 ps; release 1.1: 6,488 ps | bench `test=latency`, cb882bf |
-| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 65,141 after synthesis at 24 entries | release 1.1 sign-off |
+| Cells | about 50,000 (`WINDOW_ENTRIES` 24 to 48) | 65,141 after synthesis at 24 entries; mend build 65,845 | release 1.1 sign-off; mend build synthesis, 095c5bf |
 | Die area | at most 32,000 um2 | 38,212.8 um2 (5:1, 432.81 x 88.29 um) | release 1.1 sign-off |
 | Outline | 5:1 at 54% starting utilization | 5:1 (430.65 x 86.13 um core) at 45.1% | `make check-floorplan`, release 1.1 |
 | Routing | M1 to M7, power on M8 and M9; no overflow; clean | signal on M2 to M7, 596,558 um; global route overflow 0; router violations 0 after each ECO round; DRC and LVS checks pass | release 1.1 |
