@@ -475,10 +475,10 @@ wires.
 
 Detailed routing started at 15:30 on 8 threads. Its first iteration took
 about 70 minutes and left 23,633 violations, and its second about 75 and
-left 3,168 (release 1.3's release build: 23,207 and 3,131, and 114.2
-minutes for the whole route). The third iteration was at 60% with 2,529
-violations when this record was written, near the end of the session,
-which stops the run: the route, ECO rounds, final stage, views and
-sign-off of the mend build have not been made. CI (``.ci/run`` in a clean
+left 3,168, and its third about 33 and left 2,305 (release 1.3's release
+build: 23,207, 3,131 and 2,342, and 114.2 minutes for the whole route).
+The fourth iteration was running when this record was written, near the
+end of the session, which stops the run: the route, ECO rounds, final
+stage, views and sign-off of the mend build have not been made. CI (``.ci/run`` in a clean
 clone with an empty HOME) passed at e0cf793 in 34 minutes, beside the
 detailed route.
