@@ -226,7 +226,7 @@ sources.VSS = [
     ["M9", 390.48, 59.15], ["M9", 390.48, 66.15], ["M9", 390.48, 73.15],
 ]
 
-# Hand-off views of pass 3, committed as generated (views/README.rst)
+# Hand-off views, committed as generated (views/README.rst)
 [[rebuilt]]
 committed = "views/edgero_pme.lef"
 built     = "build/edgero_pme/views/edgero_pme.lef"
