@@ -119,8 +119,8 @@ reason = "fab_rst_n asserts the fab reset synchronizer asynchronously; its first
 
 [[crossing]]
 scheme = "reset"
-from   = ["eng_rst_n", "cxl_rst_n", "fab_rst_n"]
-to     = ["u_eng_reset.stages*", "u_cxl_reset.stages*", "u_fab_reset.stages*"]
+from   = ["eng_rst_n", "cxl_rst_n"]
+to     = ["u_eng_reset.stages*", "u_cxl_reset.stages*"]
 modes  = ["func"]
 reason = "each raw reset asserts its own domain's reset synchronizer asynchronously and is released through its two stages"
 
@@ -144,9 +144,9 @@ reason = "four-phase request and acknowledge of setting forwarding and status co
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_complete.fifo_wptr_gray", "u_commit_cdc.fifo_rptr_gray"]
+from   = ["u_complete.fifo_wptr_gray", "u_commit_cdc.fifo_rptr_gray", "u_commit_cdc.read_pointer[3]"]
 modes  = ["func"]
-reason = "Gray write and read pointers of the commit queue"
+reason = "Gray write and read pointers of the commit queue; the read pointer's top Gray bit equals the binary pointer's, and synthesis keeps the one register under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
