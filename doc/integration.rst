@@ -49,19 +49,18 @@ are in the interface specification, section 6.
 
 The top's clock tree must allow for the block's own insertion delay from
 each clock pin to its registers, which the timing models carry as clock
-latency. The latency of the final database of release 1.1 is given in the
+latency. The latency of the final database of release 1.3 is given in the
 following table (``doc/trunk_report.rst``, extracted parasitics).
 
 ===========  =======  =======
 Clock        SS (ps)  FF (ps)
 ===========  =======  =======
-``eng_clk``  352.4    238.2
-``cxl_clk``  309.5    190.3
-``fab_clk``  304.0    187.0
+``eng_clk``  338.8    221.1
+``cxl_clk``  312.2    192.1
+``fab_clk``  318.5    197.4
 ===========  =======  =======
 
-These are the latest arrivals at the registers, from release 1.1's final
-database, which is not signed off (README: the die-area goal is open).
+These are the latest arrivals at the registers.
 
 In shift mode ``cxl_clk`` and ``fab_clk`` carry pads at their roots that
 bring their mean insertion to that of ``eng_clk``, because ``scan_clk``

@@ -64,7 +64,7 @@ for it and the bench figures at its commit.
 
 * Five defects found after the freeze, each with a test of the bench or a
   probe of the extra bench that failed before the mend and passes after
-  it (issue 22, commits 0d30456 and 20013a7).
+  it (commits 0d30456 and 20013a7).
 
   - Port valids. ``mem_rd_req_valid``, ``mem_wr_req_valid``,
     ``mem_wr_dat_valid`` and ``cmt_valid`` stood at the first edge of an
@@ -95,7 +95,7 @@ The bench and coverage at these changes (``signoff run --only
 lock,design,bench,coverage``) against the freeze are given below.
 
 ======================  ===============  ====================  ====================
-Figure                  Freeze           Store write register  Issue 22 mends
+Figure                  Freeze           Store write register  Defect mends
 ======================  ===============  ====================  ====================
 Bench runs              17 of 17         17 of 17              17 of 17
 page_cycles             128              128                   128
