@@ -106,6 +106,8 @@ chain and 1100 ps for the ``fab_clk`` chain.
 Hold inside the block is repaired with a margin, so that flat timing at
 the top, which read a block's hold a few ps worse than the block alone,
 does not fail. The hold slack left at each corner is given in the README.
+In release 1.3 it is 1.4 ps at FF (``scan_in[13]`` into a scan input), less
+than that margin, so the top must check hold at FF flat.
 The timing models leave out the on-chip variation derates of the
 constraints (5% on cells and nets, 10% on the SRAMs), because
 ``write_timing_model`` does not carry them, so the top must apply its own.
@@ -202,7 +204,8 @@ own. The top must time setup against the SS model and hold against the
 FF model. Setup at FF against the FF model is optimistic by the spread
 between the latest and earliest arrival, which on release 1.1's database
 was 6.1 to 54.3 ps at 10 fF, with a median of 8.4 ps over the 974 arcs
-and the largest at ``ahb_hresp``. Hold at SS against the SS model is
+and the largest at ``ahb_hresp``; it was not measured on release 1.3's
+database. Hold at SS against the SS model is
 optimistic by the same spread at SS, which was not measured. The netlist
 and SPEF among the views serve flat timing, which has neither limit. The
 FF session also writes the model with the latest arrivals into

@@ -61,7 +61,12 @@ Reproduction        ``make global-route THREADS=8`` in a clean clone at
 Mend build          ``make global-route THREADS=8`` in a clean clone with
                     an empty build folder at 0d30456, stopped in its
                     trunk stage, and at 095c5bf; then ``make views
-                    THREADS=8`` from detailed routing on (section 11).
+                    THREADS=8`` from detailed routing on, stopped by the
+                    end of its session, and again in a clean clone at
+                    61b03e1 (section 11).
+Mend sign-off       ``signoff run --record`` at ded292f and the project's
+                    own checks of ``make signoff``, each by its own
+                    ``make`` target, on the mend build (section 11).
 ==================  =======================================================
 
 2. The store's write path
@@ -473,12 +478,116 @@ took 37.9 minutes. The trunk report on global-route parasitics read
 release build read 350.2 ps there and 333.8 ps on its extracted routed
 wires.
 
-Detailed routing started at 15:30 on 8 threads. Its first iteration took
-about 70 minutes and left 23,633 violations, and its second about 75 and
-left 3,168, and its third about 33 and left 2,305 (release 1.3's release
-build: 23,207, 3,131 and 2,342, and 114.2 minutes for the whole route).
-The fourth iteration was running when this record was written, near the
-end of the session, which stops the run: the route, ECO rounds, final
-stage, views and sign-off of the mend build have not been made. CI (``.ci/run`` in a clean
-clone with an empty HOME) passed at e0cf793 in 34 minutes, beside the
-detailed route.
+The first detailed route, started at 15:30 on 8 threads, was stopped in
+its fourth iteration by the end of its session. The stages that
+followed were run by ``make views THREADS=8`` in a clean clone at
+61b03e1 (record commits only after 095c5bf) with the same build folder,
+which took up every stage to global route by its content stamps and
+started again at detailed routing. The router gave the same counts as
+in the stopped run, as the following lines of ``route/route.log`` show:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 23633.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 3168.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 2305.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route took 209.5 minutes (peak resident size 29.6 GB) and left
+600,670 um of signal wire on M2 to M7. On the extracted wires the ECO
+stage's first round found every bound met, so it wrote the routed
+database on unchanged and no ECO route was run:
+
+::
+
+    Timing (ps) and electrical misses
+                         SS setup  SS hold  FF setup  FF hold
+      Routed, extracted       7.1     24.0     307.5      1.5
+      slew, capacitance, clock slew   0   0   0
+      setup, hold, slew, capacitance and clock slew met at SS and FF:
+      this database goes on unchanged
+
+Against global route, setup fell from +24.3 ps to +7.1 ps and hold at FF
+from +10.1 ps to +1.5 ps, close to the 17.6 and 5.9 ps that the margins
+were set for. The 1.5 ps of hold at FF is less than the 5 ps that the
+block keeps for flat timing at the top (integration notes, section 4).
+An ECO round for it would cost about a full detailed route on this die
+and was not run.
+
+The trunk report on the final database's extracted wires passes every
+target, against release 1.1's misses:
+
+================  ===========  ===========  ==========
+Figure (SS, ps)   Release 1.1  Mend build   Target
+================  ===========  ===========  ==========
+insertion         352.4        338.8        350
+skew              59.6         39.9         80
+taps              24.4         13.4         25
+port registers    24.7         32.4         40
+gated share (%)   95.2         95.2         85
+================  ===========  ===========  ==========
+
+The views were written one corner a session. ``signoff run --record``
+at ded292f (8 threads, about 41 minutes beside a CI run) on this build
+ended:
+
+::
+
+    SIGNOFF OPEN edgero_pme (not signed off): 28 passed; open: goals;
+    not applicable: frozen, antenna, levels, faults, record
+
+Its first run, at edf4bd2, failed ``crossings`` twice. Synthesis keeps the
+commit queue read pointer's top Gray bit, which equals the binary
+pointer's, under the binary name ``u_commit_cdc.read_pointer[3]``, which
+no entry listed. The reset entry still listed ``fab_rst_n`` into its
+synchronizer, which the entry of scheme ``other`` had already taken, so
+that pair matched nothing. Both entries were corrected in ded292f, and
+crossings passed 12 of 12 items, with ``fab_rst_n`` printed as listed
+with a reason and not verified.
+
+The sign-off figures are given in the following table, against release
+1.1's.
+
+=================================  ====================  ====================
+Figure                             Release 1.1           Release 1.3
+=================================  ====================  ====================
+setup at SS (ps)                   +0.7                  +7.1
+hold in func at SS, TT, FF (ps)    +28.4, +16.6, +8.5    +24.8, +9.6, +1.4
+hold in shift at FF (ps)           +8.9                  +1.7
+worst signal slew (ns)             0.317                 0.315
+clock slew at TT (ps)              58.8                  30.7
+IR drop VDD, VSS (%)               2.36, 2.06            2.32, 2.38
+power at TT (mW)                   93.3                  93.3
+cell area (um2)                    10,070.9              10,098.7
+cells after synthesis              65,141                65,971
+signal wire (um)                   596,558               599,828
+=================================  ====================  ====================
+
+The worst hold at FF, in both modes, is ``scan_in[13]`` into the scan
+input of ``u_stage.row_above[3][16]``, an input path with the block's
+own budget; the worst internal one reads +3.5 ps, into a staging SRAM.
+Both are short of the 5 ps that the block keeps for flat timing.
+
+The project's own checks of ``make signoff`` were run one by one on the
+same build, each by its ``make`` target:
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+``trunk-report``           pass: insertion 338.8 ps, skew 39.9 ps, taps
+                           13.4 ps, port registers 32.4 ps, gated 95.2%
+``check-views``            41 of 41 items
+``scan-shift``             18 of 18 chains, 11,964 scan flops
+``reset-sim``              pass, RTL and final netlist
+``check-floorplan``        81 passed, 1 open (starting utilization 45.3%)
+broken cases               each refused (trunk, views, scan)
+=========================  ==============================================
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at a0c22cd
+(``test: 5 passed, 0 failed``) in 34 minutes, beside the sign-off runs.

@@ -83,6 +83,8 @@ Mend build                   placement       -4.2      -0.008    +17.6      0.09
 Mend build                   tree stage      +0.2      0.0       +5.0       -         -    -             release_1_3.rst
 Mend build                   global route    +24.3     0.0       +10.1      0         -    -             release_1_3.rst
 Mend build                   route, stopped  -         -         -          -         -    -             release_1_3.rst
+Mend build                   detailed route  +7.1      0.0       +1.5       0         0    -             release_1_3.rst
+Release 1.3 (mend build)     sign-off        +7.1      0.0       +1.4       0         0    10,098.7      release_1_3.rst
 ===========================  ==============  ========  ========  =========  ========  ===  ============  ======================
 
 The ECO rows of release 1.1 read the constraints after the extracted
@@ -100,7 +102,7 @@ descriptor store for the store trials. Area is the synthesized cell area
 for the sizing runs, the placed cell area for placement runs, and
 sign-off's cell area for routed runs.
 
-``layout.png`` shows the routed layout of release 1.1 (pass 4 with its ECO rounds): routing on M2 to M7 in
+``layout.png`` shows the routed layout of release 1.3 (the mend build): routing on M2 to M7 in
 solid colours, the SRAMs in grey and the eng_clk trunk with its tap
 branches in red (``make layout-image``, ``flow/layout_image.py``).
 
