@@ -248,9 +248,14 @@ domain.
 
 Each domain has an active-low reset that is asserted asynchronously and
 released through a two-stage synchronizer in ``pme_reset_sync``. Every other
-register uses a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Every regional clock gate is held open while the
-synchronized engine reset is active, so each gated register sees reset edges.
+register uses a synchronous reset, except the flop in each of the three units
+with port valids that masks them, which the reset sets asynchronously (unit
+interfaces, section 2). The registers with a synchronous reset are scan flops,
+and no ASAP7 scan flop has an asynchronous reset or set. The nine flops that
+have one, the two stages of each reset synchronizer and the three port-valid
+masks, are plain flops outside the scan chains (section 7). Every regional
+clock gate is held open while the synchronized engine reset is active, so
+each gated register sees reset edges.
 
 A raw reset that reaches another domain enters it through a plain two-stage
 synchronizer, so both its assertion and its release are synchronous there.
@@ -494,8 +499,9 @@ the read return, credit and acknowledgement channels, which have no ready.
 7. Scan
 =======
 
-Every register except the synchronizers' first stages is a scan flop
-(SDFH, with a multiplexed scan input and an inverted output). The flops are
+Every register is a scan flop (SDFH, with a multiplexed scan input and an
+inverted output) except the synchronizers' first stages and the nine flops
+with an asynchronous reset or set (section 4.2). The flops are
 swapped after synthesis and stitched after global placement by the
 project's own scripts, because the tools' scan insertion does not serve
 ASAP7. The chains are given in the following table.
@@ -503,10 +509,10 @@ ASAP7. The chains are given in the following table.
 ==========  ===========  ===========  ==========================================
 Chains      Clock        Length       Pins
 ==========  ===========  ===========  ==========================================
-0 to 15     ``eng_clk``  716 or 717   north edge, above the part of the strip
+0 to 15     ``eng_clk``  725 or 726   north edge, above the part of the strip
                                       that each chain covers
-16          ``cxl_clk``  111          north edge, beside the commit channel
-17          ``fab_clk``  273          west end, beside the register port
+16          ``cxl_clk``  116          north edge, beside the commit channel
+17          ``fab_clk``  240          west end, beside the register port
 ==========  ===========  ===========  ==========================================
 
 The engine flops are split into 16 runs of equal length by x, and each run
@@ -516,8 +522,8 @@ one domain because they share ``eng_clk`` ahead of the gates. Every stage
 inverts, so a chain of even length returns its input unchanged. With
 ``scan_en`` high every regional clock gate is forced on. Shift paths are
 timed and hold-repaired in the flow like functional paths, so no lockup
-latch is used. The lengths are those of the current netlist (11,854 scan
-flops) and are reported by the stitching stage.
+latch is used. The lengths are those that the stitching stage reported for
+release 1.3's netlist (11,964 scan flops).
 
 8. Power and timing plan
 ========================
